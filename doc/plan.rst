@@ -1,0 +1,320 @@
+BDOF refinement and SATD cost unit
+==================================
+
+``bdof_satd`` scores one bi-predicted 16x16 luma candidate of a VVC encoder.
+It takes the two 14-bit predictions of the candidate with their one-sample
+border, refines them by bi-directional optical flow (BDOF) exactly as H.266
+defines it for 10-bit luma, and returns the SATD of the refined block against
+the original block. The block is hardened flat on ASAP7 at a 1.0 GHz core
+clock, with six 64x256 SRAM macros. There are no hardened partitions, so the
+block has one sign-off level and its sign-off timing is its flat timing.
+
+The port list, row word, register map and the behaviour at every port are in
+the interface description. This document gives the
+arithmetic, the schedule, the units, clocks and resets, and the floorplan.
+
+Function
+--------
+
+Input samples
+~~~~~~~~~~~~~
+
+A prediction sample is the standard's intermediate prediction value, saturated
+by the interpolator to 0..16383 and sent as a 14-bit unsigned number. The
+standard's intermediate values span -16880..33247 and need 17 bits, but the
+684-bit row word and the 256-bit macro word hold 14. The unit and the reference
+model are bit-exact on the saturated input. The refined block therefore equals
+a decoder's reconstruction wherever no sample of the candidate was saturated,
+and may differ where one was. A full-range edge (0 next to 1023) at a half-pel
+position is the usual case that saturates.
+
+Each list (L0, L1) gives an 18x18 array ``P[r][c]`` with r, c = 0..17. Rows and
+columns 1..16 are the block, and rows and columns 0 and 17 are the border.
+
+Per-position values
+~~~~~~~~~~~~~~~~~~~
+
+For each block position (x, y) with x, y = 0..15, using padded coordinates
+c = x + 1 and r = y + 1, and with ``>>`` an arithmetic right shift:
+
+=================  ==========================================================  ============
+value              definition                                                  width
+=================  ==========================================================  ============
+gH0, gH1           ``(P[r][c+1] >> 6) - (P[r][c-1] >> 6)`` of L0 and L1        9 signed
+gV0, gV1           ``(P[r+1][c] >> 6) - (P[r-1][c] >> 6)`` of L0 and L1        9 signed
+tempH              ``(gH0 + gH1) >> 1``                                        9 signed
+tempV              ``(gV0 + gV1) >> 1``                                        9 signed
+dI                 ``(P1[r][c] >> 4) - (P0[r][c] >> 4)``                       11 signed
+gdx                ``gH0 - gH1``                                               10 signed
+gdy                ``gV0 - gV1``                                               10 signed
+psum               ``P0[r][c] + P1[r][c]``                                     15 unsigned
+=================  ==========================================================  ============
+
+The standard writes the difference as L0 minus L1 and negates it in the two
+sums below. We carry dI = L1 minus L0 instead, which gives the same sums.
+
+Subblock sums
+~~~~~~~~~~~~~
+
+The block has 16 subblocks of 4x4, indexed by subblock row k and column j
+(0..3). Each subblock sums five terms over a 6x6 window, rows 4k-1..4k+4 and
+columns 4j-1..4j+4, where a window position outside the block is clamped to
+the nearest block row or column. Row 0, row 15, column 0 and column 15 are
+therefore counted twice by the windows at the block edge. With sign(0) = 0:
+
+=========  =====================================  ============
+sum        term at each window position           width
+=========  =====================================  ============
+sGx2       ``|tempH|``                            14 unsigned
+sGy2       ``|tempV|``                            14 unsigned
+sGxGy      ``sign(tempV) * tempH``                15 signed
+sGxdI      ``sign(tempH) * dI``                   17 signed
+sGydI      ``sign(tempV) * dI``                   17 signed
+=========  =====================================  ============
+
+Refinement
+~~~~~~~~~~
+
+With ``lz(s)`` the position of the leading one of s (floor of log2):
+
+* vx = 0 if sGx2 = 0, else ``clip(-15, 15, (sGxdI << 2) >> lz(sGx2))``
+* vy = 0 if sGy2 = 0, else
+  ``clip(-15, 15, ((sGydI << 2) - ((vx * sGxGy) >> 1)) >> lz(sGy2))``
+
+The standard forms ``vx * sGxGy`` from the parts of sGxGy above and below bit
+12. The product of the parts is the same integer, and the unit forms it in one
+multiplier. When BDOF is off for the candidate, vx and vy are zero for every
+subblock, and the result is the standard's plain bi-average.
+
+Sample correction
+~~~~~~~~~~~~~~~~~
+
+For each position, with the vx and vy of its subblock:
+
+* ``offset = vx * gdx + vy * gdy``
+* ``sample = clip(0, 1023, (psum + offset + 16) >> 5)``
+
+SATD
+~~~~
+
+The residual is the refined sample minus the original sample (11 bits
+signed). Each 4x4 subblock of residuals is transformed by the 4-point
+Hadamard matrix along rows and along columns, without normalisation, and the
+SATD of the candidate is the sum of the absolute values of all 256
+coefficients. Its largest value is 16 x 16 x 16 x 1023 = 4,190,208, which fits
+in 22 bits, so the 24-bit field never saturates.
+
+Throughput
+----------
+
+A candidate is 18 rows. Each single-port window macro alternates a write cycle
+and a read cycle, so the stream accepts at most one row every two cycles and a
+candidate takes at least 36 cycles to arrive.
+
+The processing side reads one padded row in each row slot of ``PARTS`` cycles,
+where ``PARTS = 16 / LANES``. A slot handles ``LANES`` adjacent block columns
+of the row in each of its cycles. At eight lanes a slot is two cycles and a
+candidate 36 cycles, which equals the stream's rate. At four lanes these are
+four and 72. The specification's throughput goal is the product of the mean
+cycles between accepted candidates and ``LANES``, at most 288, and it has no
+margin at eight lanes. The read side therefore starts the next stored
+candidate in the slot right after the last read of the previous one.
+
+Schedule
+--------
+
+A free-running phase counter in the core domain counts ``0..PARTS-1``. Every
+macro is written only in even cycles (phase bit 0 clear) and read only in odd
+cycles, so each single-port macro alternates write and read. A candidate
+starts only at phase 0, so every row slot begins at phase 0.
+
+Row fetch writes each accepted row into the window macros in the next even
+cycle. Processing of a stored candidate starts when all 18 of its rows are in
+the macros and the cost FIFO has a free place for its result, which is
+reserved at the start. Once started, a candidate runs through the whole
+pipeline at a fixed rate and never stalls. There is no global stall net.
+Back-pressure acts only at candidate boundaries, through ``row_ready`` (no
+free window slot) and the FIFO reservation.
+
+Padded row r of the running candidate is read in row slot r (r = 0..17). The
+line buffer holds the two rows read before it, so in slot r, r >= 2, block row
+y = r - 2 has its rows above, centre and below. Block row y is sent to the
+lanes in the ``PARTS`` cycles after its slot, part p carrying block columns
+``p*LANES .. p*LANES+LANES-1``. Slots 0 and 1 send nothing.
+
+Latencies
+~~~~~~~~~
+
+The arithmetic units have fixed latencies, kept in ``bdof_pkg``:
+
+==============  ============================================================
+constant        meaning
+==============  ============================================================
+GRAD_LAT        lane input register to its term and gradient-row outputs
+CORR_LAT        last accepted part of the completing row to the first sums
+SOLVE_LAT       solver input to vx and vy
+CORRECT_LAT     correction input to the refined sample
+SATD_LAT        last refined part of a candidate to its cost pulse
+==============  ============================================================
+
+The sums of subblock row k are complete once block row ``e(k) = min(4k+4,
+15)`` has been added. The four subblocks of row k then leave the accumulator
+on four consecutive cycles, j = 0 first, starting ``CORR_LAT`` cycles after
+the accumulator took the last part of row e(k).
+
+Each block row's gradient differences and prediction sum are written to the
+gradient-row macros and read back ``CORR_DELAY`` cycles after the lanes took
+the row, a multiple of ``PARTS`` chosen so that the vx and vy of every
+subblock in the row are ready by then:
+
+``CORR_DELAY >= 5*PARTS - 1 + GRAD_LAT + CORR_LAT + 3 + SOLVE_LAT + 2``
+
+The last subblock row closes after block row 15, one row earlier than the
+others, so the same delay covers it. The original rows are read from their
+macro in the same cycles as the gradient rows.
+
+Units
+-----
+
+=====================  ==================  ====================================================
+unit                   module              job
+=====================  ==================  ====================================================
+row fetch              ``row_fetch``       input register, parity, index and tag checks, window
+                                           slot bookkeeping, macro writes and reads, line
+                                           buffer, distribution to the lanes, the candidate
+                                           sequencer
+gradient lanes         ``gradient_lane``   per position: gradients of both lists, tempH, tempV,
+                       (x LANES)           dI, the five correlation terms, gdx, gdy, psum
+correlation            ``correlation_acc   five sums of each subblock over its clamped window;
+accumulators           um``                two adder sets, two banks
+shift solver           ``shift_solver``    vx and vy by leading-one shift, one subblock a cycle
+gradient rows          ``grad_row_buffer`` the three gradient-row macros, written a row at a
+                                           time and read back ``CORR_DELAY`` later
+refinement store       ``refine_store``    vx and vy of two subblock rows, one register copy
+                                           per lane group
+sample correction      ``sample_correct``  offset, rounding and clip of one position
+                       (x LANES)
+SATD                   ``satd_unit``       residual, 4-point Hadamard both ways, absolute sum,
+                                           sum per candidate
+cost FIFO              ``cost_fifo``       four results, reservation count, output register
+register port          ``csr_block``       mode bits, status counters, the crossing between
+                                           ``cfg_clk`` and ``clk``
+wrappers               ``sram_64x256``,    the macro with its simulation model, the clock gate
+                       ``clock_gate``,     cell, the synchronizer cell chain and the reset
+                       ``sync_cell``,      synchronizer
+                       ``reset_sync``
+=====================  ==================  ====================================================
+
+Correlation accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two adder sets are shared by the parts of a row. Each takes the terms of the
+positions that one subblock column's window covers in the current part,
+clamped at the block edge, plus the terms held from the previous part where
+the window crosses a part boundary, and adds their sum into the accumulator
+of that subblock. A block row falls into the windows of up to two subblock
+rows (row 4k belongs to k and k-1, row 4k+3 to k and k+1), so there are two
+banks of accumulators, for even and odd k, each with four subblocks of five
+sums. The first row of a window (rows 0, 3, 7 and 11) loads instead of adding,
+so there is no separate clear. This read, add and write loop closes in one
+cycle and cannot be pipelined.
+
+Shift solver
+~~~~~~~~~~~~
+
+The solver finds the leading one of sGx2 and sGy2, shifts, clips, forms
+``vx * sGxGy`` and solves vy, over ``SOLVE_LAT`` register stages. It takes one
+subblock a cycle.
+
+Sample correction and SATD
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each correction lane forms two 5x10-bit products, adds the prediction sum and
+16, shifts right by five and clips to 0..1023. The SATD unit subtracts the
+original sample, applies the horizontal transform to each group of four
+samples as it arrives, accumulates the vertical transform over the four rows
+of a subblock row, and adds the absolute coefficients into the candidate's
+sum. The cost enters the FIFO ``SATD_LAT`` cycles after the last part.
+
+Mode and candidate context
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate tag, its BDOF bit and the global BDOF enable (``MODE.BDOF_EN``)
+are sampled when row 0 of the candidate is accepted, and stored with the
+candidate's window slot. BDOF is applied when both bits are 1. A mode write
+therefore takes effect from the first candidate whose row 0 is accepted after
+the write has reached the core domain, and never changes a candidate that was
+accepted before it, whether or not that candidate has started.
+
+Clocks and resets
+-----------------
+
+Only ``clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz, asynchronous to ``clk``)
+exist. The register port works in ``cfg_clk``, everything else in ``clk``.
+
+Each reset pin goes through a three-stage synchronizer in its own domain and
+is then used as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. Control registers take the synchronous reset. Datapath
+registers have no reset, because the valid bits that go with them are reset.
+
+Clock gates sit behind the ``clock_gate`` wrapper (an ICG cell with its test
+enable on ``scan_en``). Each lane, the accumulators, the solver, the
+correction lanes and the SATD datapath have their own gates. A gate is enabled
+while a candidate is in its stage group, and while the synchronized reset of
+its domain is asserted, so every gated register sees the reset. The cost FIFO,
+the output register, the valid bits and the sequencer run on the ungated
+clock, so that a long stop of the cost stream cannot freeze them.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` low clears the whole core domain: window slots, stored and running
+candidates, the cost FIFO, the status counters and ``MODE`` (back to
+``BDOF_EN`` = 1). ``row_ready`` and ``cost_valid`` are 0 while the core is in
+reset, so no row or cost is transferred. Rows are framed by count, so the
+source starts again at row 0 after a core reset. A register access held on
+the port during a core reset is carried out after the reset.
+
+``cfg_rst_n`` low clears only the configuration side of the register port.
+``csr_ack`` and ``csr_rdata`` are 0 while it is in reset. The core keeps
+running, with its mode and counters.
+
+Each reset must be held low for at least 8 cycles of its own clock. Three of
+them fill the synchronizer, one opens the clock gates through their enable
+latch, and the rest clear every register that takes the reset. The
+four-phase crossing needs no longer reset, because each side drops its own
+level and the other side follows.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+An access crosses by a four-phase level handshake. The configuration side
+registers the port's inputs, raises a request level when ``csr_req`` is high
+and the returning acknowledge level is low, and holds address, write data and
+write enable in registers while the level is high. The core side synchronizes
+the level in two stages, carries out the access once, loads its read data
+register and raises the acknowledge level. The configuration side
+synchronizes that in two stages, takes the read data, drives ``csr_ack`` high
+and drops its request level at once. ``csr_ack`` stays high until ``csr_req``
+falls. The core drops the acknowledge level when it sees the request fall.
+
+A toggle scheme is not used, because a reset of one side alone would lose or
+invent an access. With levels, a core reset drops the acknowledge level and a
+request that is still up is served after the reset, and a configuration reset
+drops the request level.
+
+Modes
+-----
+
+========  ==============================================================
+mode      clocks and settings
+========  ==============================================================
+func      ``clk`` at 1.0 ns, ``cfg_clk`` at 5.0 ns, ``scan_en`` = 0
+shift     both clocks at 10 ns, ``scan_en`` = 1, both resets held inactive
+========  ==============================================================
+
+Scan flops are swapped in by our own script after floorplan and stitched by
+location after global placement, in ``SCAN_CHAINS`` = 8 chains: chains 0 to 6
+in the ``clk`` domain and chain 7 in the ``cfg_clk`` domain. No chain ends on
+the first stage of a synchronizer. ASAP7's scan flop has only an inverted
+output, so the chains invert.
