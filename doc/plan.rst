@@ -30,6 +30,9 @@ position is the usual case that saturates.
 
 Each list (L0, L1) gives an 18x18 array ``P[r][c]`` with r, c = 0..17. Rows and
 columns 1..16 are the block, and rows and columns 0 and 17 are the border.
+The unit takes the border as given. The standard fills it from the nearest
+integer-position samples rather than by the interpolation filter, and the
+interpolator must do the same for the result to match a decoder's.
 
 Per-position values
 ~~~~~~~~~~~~~~~~~~~
@@ -101,8 +104,11 @@ The residual is the refined sample minus the original sample (11 bits
 signed). Each 4x4 subblock of residuals is transformed by the 4-point
 Hadamard matrix along rows and along columns, without normalisation, and the
 SATD of the candidate is the sum of the absolute values of all 256
-coefficients. Its largest value is 16 x 16 x 16 x 1023 = 4,190,208, which fits
-in 22 bits, so the 24-bit field never saturates.
+coefficients. The unnormalised transform scales the energy of a subblock by
+16, so the 16 coefficients of one subblock sum to at most 4 x 4 x 4 x 1023 =
+65,472, and a candidate to at most 1,047,552. That fits in 20 bits, so the
+24-bit field never saturates. The scale differs from encoders that normalise
+their SATD, which mode decision must allow for.
 
 Throughput
 ----------
