@@ -98,6 +98,8 @@ number  name                  access  reset     content
 0x05    ``PARITY_ERRORS``     R, W0   0x0       rows with a parity error
 0x06    ``ROW_INDEX_ERRORS``  R, W0   0x0       rows with an unexpected index
 0x07    ``TAG_ERRORS``        R, W0   0x0       rows whose tag or BDOF bit differs from row 0
+0x08    ``SCRATCH``           RW      0x0       32 bits, read back as written, for software to
+                                                check the register path
 ======  ====================  ======  ========  =============================================
 
 The counters are 16 bits wide in bits 15:0 (bits 31:16 read 0) and wrap. W0

@@ -144,9 +144,15 @@ free window slot) and the FIFO reservation.
 
 Padded row r of the running candidate is read in row slot r (r = 0..17). The
 line buffer holds the two rows read before it, so in slot r, r >= 2, block row
-y = r - 2 has its rows above, centre and below. Block row y is sent to the
-lanes in the ``PARTS`` cycles after its slot, part p carrying block columns
-``p*LANES .. p*LANES+LANES-1``. Slots 0 and 1 send nothing.
+y = r - 2 has its rows above, centre and below. Block row y reaches the lanes
+four cycles after the start of its slot (macro read, macro output, read
+register and distribution register), in ``PARTS`` consecutive cycles, part p
+carrying block columns ``p*LANES .. p*LANES+LANES-1``. Slots 0 and 1 send
+nothing.
+
+``row_ready`` is raised only in odd cycles, so an accepted row is written in
+the even cycle that follows. The tag, the BDOF bit and ``MODE.BDOF_EN`` are
+taken from the input register one cycle after row 0 is accepted.
 
 Latencies
 ~~~~~~~~~
@@ -214,16 +220,23 @@ wrappers               ``sram_64x256``,    the macro with its simulation model, 
 Correlation accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two adder sets are shared by the parts of a row. Each takes the terms of the
-positions that one subblock column's window covers in the current part,
-clamped at the block edge, plus the terms held from the previous part where
-the window crosses a part boundary, and adds their sum into the accumulator
-of that subblock. A block row falls into the windows of up to two subblock
-rows (row 4k belongs to k and k-1, row 4k+3 to k and k+1), so there are two
-banks of accumulators, for even and odd k, each with four subblocks of five
-sums. The first row of a window (rows 0, 3, 7 and 11) loads instead of adding,
-so there is no separate clear. This read, add and write loop closes in one
-cycle and cannot be pipelined.
+There are ``LANES / 4`` adder sets, two at eight lanes and one at four, shared
+by the parts of a row. Each takes the terms of the positions that one
+subblock column's window covers in the current part, clamped at the block
+edge, plus the terms held from the previous part where the window crosses a
+part boundary. The last set takes the first column of the next part straight
+from the lanes, which relies on the parts of a row arriving on consecutive
+cycles. A block row falls into the windows of up to two subblock rows (row 4k
+belongs to k and k-1, row 4k+3 to k and k+1), so there are two banks of
+accumulators, for even and odd k, each with four subblocks of five sums. The
+first row of a window (rows 0, 3, 7 and 11) loads instead of adding, so there
+is no separate clear.
+
+This read, add and write loop closes in one cycle and cannot be pipelined. A
+plain 17-bit add in it left too little slack before placement, so each
+accumulator is kept as a 9-bit low part and a high part. The carry out of the
+low part is held and added into the high part at the next update, or on the
+way out to the solver.
 
 Shift solver
 ~~~~~~~~~~~~
@@ -237,10 +250,13 @@ Sample correction and SATD
 
 Each correction lane forms two 5x10-bit products, adds the prediction sum and
 16, shifts right by five and clips to 0..1023. The SATD unit subtracts the
-original sample, applies the horizontal transform to each group of four
-samples as it arrives, accumulates the vertical transform over the four rows
-of a subblock row, and adds the absolute coefficients into the candidate's
-sum. The cost enters the FIFO ``SATD_LAT`` cycles after the last part.
+original sample and applies the horizontal transform to each group of four
+samples as it arrives. Three rows of horizontal results wait in delay lines,
+and the vertical transform runs when the fourth row of the subblock row
+arrives, one butterfly stage a cycle. The absolute coefficients are added
+into the candidate's sum, which is kept in carry-save form and resolved over
+two stages at the end. The cost enters the FIFO ``SATD_LAT`` cycles after
+the last part.
 
 Mode and candidate context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,11 +35,11 @@ package bdof_pkg;
   localparam int V_W         = 5;
 
   // unit latencies in cycles, input register to output register
-  localparam int GRAD_LAT    = 3;
+  localparam int GRAD_LAT    = 2;
   localparam int CORR_LAT    = 4;
-  localparam int SOLVE_LAT   = 5;
+  localparam int SOLVE_LAT   = 4;
   localparam int CORRECT_LAT = 3;
-  localparam int SATD_LAT    = 6;
+  localparam int SATD_LAT    = 9;
 
   // register port
   localparam int CSR_ADDR_W  = 8;
