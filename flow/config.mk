@@ -1,0 +1,78 @@
+# OpenROAD-flow-scripts settings for bdof_satd on ASAP7, read from the project root
+
+export DESIGN_NAME     = bdof_satd
+export DESIGN_NICKNAME = bdof_satd
+export PLATFORM        = asap7
+export FLOW_DIR        = flow
+
+# Design
+# The flow reads the same RTL list as the rest of the project.
+export VERILOG_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FLOW_SDC        = $(FLOW_DIR)/bdof_satd_func.sdc
+export SDC_FILE        = $(FLOW_SDC)
+
+# Macros
+export FAKERAM_LEF     = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export FAKERAM_LIB     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(FAKERAM_LEF)
+export ADDITIONAL_LIBS = $(FAKERAM_LIB)
+
+# Libraries and corners
+# LVT comes first because the first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+# The platform's default corner is the fast one, so synthesis is pointed at SS.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIB)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The stock FAx1/HAxp5 adder map and Yosys's own ABC pass gave slow arithmetic
+# on ASAP7, so both are left out and the flow's ABC run maps for delay.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# Floorplan
+# initialize_floorplan needs a first outline. floorplan.tcl replaces it with
+# one sized from the synthesized netlist, the taps and the macros, places
+# the macros and pins, and so stops the flow's own pin placement.
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 0.5
+# Eight rows between core and die edge leave the pins room to turn in.
+export CORE_MARGIN        = 2.16
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+# Rows stop 2.16 um (eight rows) short of every macro.
+export MACRO_ROWS_HALO_X  = 2.16
+export MACRO_ROWS_HALO_Y  = 2.16
+export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# Scan and slice scripts called from the hooks
+# slice_place.tcl is sourced twice: with ::slice_step set to "place" before
+# global placement, and to "report" after detailed placement.
+export SCAN_SWAP_TCL   = $(FLOW_DIR)/scripts/scan_swap.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SLICE_PLACE_TCL = $(FLOW_DIR)/scripts/slice_place.tcl
+export SCAN_CHAINS     = 8
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
+
+# Repair
+# A little extra hold slack covers the 4 to 6 ps that flat timing loses
+# against the flow's own estimate.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
+
+# Reports
+# The stock metrics cost about half a minute a stage. post_detail_place.tcl
+# writes the placed timing report instead.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2 @@
+# Chains follow the placed flops
+source $::env(SCAN_STITCH_TCL)

@@ -1,0 +1,46 @@
+# Sign-off configuration of bdof_satd, the one flat level
+include = "signoff/bdof_satd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/bdof_satd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bdof_satd/base/6_final.odb"
+gds = "build/flow/results/asap7/bdof_satd/base/6_final.gds"
+
+# The kit ships only an empty stub of this macro
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/fakeram7_64x256_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/bdof_satd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/bdof_satd_shift.sdc"]
+
+# Scan is stitched after placement; functional mode holds its enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.req_level_q", "u_csr.ack_level_q"]
+reason = "four-phase request and acknowledge levels, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold_we_q", "u_csr.hold_addr_q*", "u_csr.hold_wdata_q*", "u_csr.core_rdata_q*"]
+reason = "held while the request level is up, and read only after the synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a three-stage synchronizer"
