@@ -25,3 +25,26 @@ place:
 
 check-floorplan: place
 	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Checks of the placed design
+.PHONY: check-placed early
+check-placed: place
+	openroad -exit -no_splash scripts/check_placed.tcl
+
+early: place
+	signoff run signoff/bdof_satd.toml --early build/flow/results/asap7/bdof_satd/base/3_place.odb --out build/signoff/early -j $(NUM_CORES)
+
+# Function
+.PHONY: test-model unit-bench bench
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+unit-bench:
+	$(MAKE) -C tb/unit all BUILD=$(CURDIR)/build/unit
+
+bench:
+	signoff run signoff/bdof_satd.toml --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# Continuous integration: function first, then the flow through placement
+.PHONY: ci
+ci: test-model unit-bench bench check-floorplan check-placed early
