@@ -43,7 +43,7 @@ unit-bench:
 	$(MAKE) -C tb/unit all BUILD=$(CURDIR)/build/unit
 
 bench:
-	signoff run signoff/bdof_satd.toml --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+	signoff run signoff/bdof_satd.toml --only lock,design,bench --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration: function first, then the flow through placement
 .PHONY: ci

@@ -50,6 +50,9 @@
   "bench": {
     "top": "bdof_satd_tb",
     "files": [
+      "tb/bdof_ref_pkg.sv",
+      "tb/bdof_bench_pkg.sv",
+      "tb/bdof_satd_ports.sv",
       "tb/bdof_satd_tb.sv"
     ],
     "inc": [],
@@ -59,7 +62,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=edges +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=4",
+      "+test=resets +seed=5",
+      "+test=access_resets +seed=6",
+      "+test=workload +seed=7",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",
