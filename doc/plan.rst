@@ -340,3 +340,90 @@ location after global placement, in ``SCAN_CHAINS`` = 8 chains: chains 0 to 6
 in the ``clk`` domain and chain 7 in the ``cfg_clk`` domain. No chain ends on
 the first stage of a synchronizer. ASAP7's scan flop has only an inverted
 output, so the chains invert.
+
+Sizing
+------
+
+The first synthesis counted the cells at both lane counts (yosys with
+``read_slang``, flattened, ABC mapped for delay on the ASAP7 SS libraries):
+
+=======  ===========  ===========  ==============================
+LANES    cells        flip-flops   cell area, macros aside
+=======  ===========  ===========  ==============================
+8        38,482       10,713       6,409 um2
+4        26,784       8,427        4,732 um2
+=======  ===========  ===========  ==============================
+
+The flow's own synthesis of the eight-lane RTL, with the stock adder map off
+and ABC's speed script, gave 48,472 cells and 7,013 um2, and placement with
+repair gave 50,894 cells besides the taps (run place1). Eight lanes is
+therefore the nearer to the planned 48,000 placed cells, and also the only
+choice that meets the throughput goal with one macro read every two cycles,
+so ``LANES`` = 8.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 54% utilization (cells,
+taps and macros over the core) and a 2:1 aspect ratio. For run place1 the
+sum was 7,013 um2 of cells, 799 um2 added by the scan swap, 111 um2 of taps
+and 9,337 um2 for the six macros, 17,260 um2 in all. Divided by 0.54 that is
+31,963 um2, a core of 252.72 by 126.36 um on the row and site grid, and with
+a margin of 2.16 um (eight rows) a die of 257.04 by 130.68 um.
+
+* The window macros ``u_win_l0`` and ``u_win_l1`` sit at the middle of the
+  north edge, flush with it, with their pin edges facing each other across a
+  30 um channel. L0 is mirrored, because the macro has every pin on its west
+  edge. The 30 um channel holds 1,046 signal pins of the pair at the M4 pitch
+  with room for the read registers.
+* ``u_grad_h`` and ``u_grad_v`` sit in the south-west corner and
+  ``u_pred_sum`` and ``u_orig`` in the south-east corner, flush with the
+  edges, each pair facing a 20 um channel.
+* Soft blockages keep the three channels for the macro pins, their registers
+  and repair buffers.
+* The row stream pins lie on the north edge in two groups of up to 80 um on
+  either side of the window pair, the cost stream in the middle of the south
+  edge, and the register port, clocks, resets and scan pins on the east edge,
+  with ``clk`` at the middle.
+* The bit-slicing script places the 1,152 gradient, 1,611 correlation and
+  560 correction registers in lane and bit order before global placement and
+  fixes them. Lane slices run west to east, gradient registers fill each
+  slice from the top and correction registers from the bottom, and the
+  correlation registers sit between the lanes they read.
+
+Run place1 found the north and south macros too close in x: L0's west edge
+lies over the south-west pair, and a trial global route overflowed in the 33
+um gap between them. The next floorplan moves the south pairs toward their
+corners (runs/place1.rst).
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 (0.12 um every 5.4 um) and M6 (0.288 um every
+5.4 um) carry straps over the cells and over the macros' M4 supply pins, M7
+carries straps of 0.544 um every 21.6 um, and M8 and M9 form a mesh of 1.6 um
+straps every 10.8 um. The vias between M6 and M7 and between M8 and M9 use a
+wider cut pitch to keep their spacing rules. No signal is routed above M7.
+
+Timing budget
+-------------
+
+At SS and 1.0 ns, 30 ps go to setup uncertainty, about 45 ps to the 5%
+derate on a near-full path and about 90 ps to the flip-flop's clock-to-output
+and setup, which leaves about 830 ps of logic and wire inside one region.
+Between far regions, up to 80 ps of skew and the derate on the uncommon clock
+path take another 100 ps, which leaves about 730 ps. An SRAM read takes 240
+ps with the 10% derate of its typical-only view, so read data goes straight
+into a register at the macro and again into a distribution register for each
+half of the width.
+
+Verification
+------------
+
+The Python reference model (model/) is bit-exact to the arithmetic above and
+checked by hand-worked cases. The self-checking testbench (tb/) is written
+from the interface description and this specification, carries its own
+reference in SystemVerilog, and compares it once against the model's vector
+files. Its workload run prints ``FIGURE candidate_cycles`` and ``FIGURE
+lanes``, whose product the specification holds to at most 288. Unit benches
+(tb/unit/) compare each arithmetic unit with the model.
