@@ -58,7 +58,8 @@
     "inc": [],
     "data": [
       "tests/cases/vectors_rows.hex",
-      "tests/cases/vectors_costs.hex"
+      "tests/cases/vectors_costs.hex",
+      "tests/cases/vectors_costs_bdof_off.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -67,7 +68,7 @@
       "+test=random +seed=2",
       "+test=backpressure +seed=3",
       "+test=registers +seed=4",
-      "+test=resets +seed=5",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=access_resets +seed=6",
       "+test=workload +seed=7",
       "+test=vectors"

@@ -188,34 +188,45 @@ macro in the same cycles as the gradient rows.
 Units
 -----
 
-=====================  ==================  ====================================================
-unit                   module              job
-=====================  ==================  ====================================================
-row fetch              ``row_fetch``       input register, parity, index and tag checks, window
-                                           slot bookkeeping, macro writes and reads, line
-                                           buffer, distribution to the lanes, the candidate
-                                           sequencer
-gradient lanes         ``gradient_lane``   per position: gradients of both lists, tempH, tempV,
-                       (x LANES)           dI, the five correlation terms, gdx, gdy, psum
-correlation            ``correlation_acc   five sums of each subblock over its clamped window;
-accumulators           um``                two adder sets, two banks
-shift solver           ``shift_solver``    vx and vy by leading-one shift, one subblock a cycle
-gradient rows          ``grad_row_buffer`` the three gradient-row macros, written a row at a
-                                           time and read back ``CORR_DELAY`` later
-refinement store       ``refine_store``    vx and vy of two subblock rows, one register copy
-                                           per lane group
-sample correction      ``sample_correct``  offset, rounding and clip of one position
-                       (x LANES)
-SATD                   ``satd_unit``       residual, 4-point Hadamard both ways, absolute sum,
-                                           sum per candidate
-cost FIFO              ``cost_fifo``       four results, reservation count, output register
-register port          ``csr_block``       mode bits, status counters, the crossing between
-                                           ``cfg_clk`` and ``clk``
-wrappers               ``sram_64x256``,    the macro with its simulation model, the clock gate
-                       ``clock_gate``,     cell, the synchronizer cell chain and the reset
-                       ``sync_cell``,      synchronizer
-                       ``reset_sync``
-=====================  ==================  ====================================================
+.. list-table::
+   :header-rows: 1
+
+ * - unit
+   - module
+   - job
+ * - row fetch
+   - ``row_fetch``
+   - input register, parity, index and tag checks, window slot bookkeeping, macro writes and reads, line buffer, distribution to the lanes, the candidate sequencer
+ * - gradient lanes
+   - ``gradient_lane``
+   - per position: gradients of both lists, tempH, tempV, dI, the five correlation terms, gdx, gdy, psum (one per lane)
+ * - correlation accumulators
+   - ``correlation_accum``
+   - five sums of each subblock over its clamped window, with the adder sets and two banks
+ * - shift solver
+   - ``shift_solver``
+   - vx and vy by leading-one shift, one subblock a cycle
+ * - gradient rows
+   - ``grad_row_buffer``
+   - the three gradient-row macros, written a row at a time and read back ``CORR_DELAY`` later
+ * - refinement store
+   - ``refine_store``
+   - vx and vy of two subblock rows, one register copy per lane group
+ * - sample correction
+   - ``sample_correct``
+   - offset, rounding and clip of one position (one per lane)
+ * - SATD
+   - ``satd_unit``
+   - residual, 4-point Hadamard both ways, absolute sum, sum per candidate
+ * - cost FIFO
+   - ``cost_fifo``
+   - four results, reservation count, output register
+ * - register port
+   - ``csr_block``
+   - mode bits, status counters, the crossing between ``cfg_clk`` and ``clk``
+ * - wrappers
+   - ``sram_64x256``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+   - the macro with its simulation model, the clock gate cell, the synchronizer cell chain and the reset synchronizer
 
 Correlation accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +405,7 @@ a margin of 2.16 um (eight rows) a die of 257.04 by 130.68 um.
 Run place1 found the north and south macros too close in x: L0's west edge
 lies over the south-west pair, and a trial global route overflowed in the 33
 um gap between them. The next floorplan moves the south pairs toward their
-corners (runs/place1.rst).
+corners (run record of place1).
 
 Power grid
 ----------

@@ -477,7 +477,7 @@ package bdof_bench_pkg;
         fail($sformatf("ID reads 0x%08h", value));
     endtask
 
-    // Sequencing helpers
+    // Sequencing
 
     task automatic wait_cycles(int count);
       repeat (count) @(negedge vif.clk);

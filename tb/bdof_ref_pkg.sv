@@ -45,7 +45,7 @@ package bdof_ref_pkg;
     return row[BDOF_BIT];
   endfunction
 
-  // arithmetic helpers
+  // small arithmetic
 
   function automatic int sign_of(int value);
     return value > 0 ? 1 : (value < 0 ? -1 : 0);

@@ -9,7 +9,7 @@ fakeram7_64x256 macros and eight sample lanes (`LANES = 8`).
 
 The result equals a decoder's reconstruction wherever no prediction sample of
 the candidate was saturated to the 14-bit range; the specification
-(doc/plan.rst, Input samples) gives the limit.
+(section Input samples) gives the limit.
 
 ![placed layout](runs/place1_layout.png)
 
@@ -27,7 +27,7 @@ routing and the full `signoff` run are the next work. The RTL is not frozen.
 |---|---|---|---|
 | core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +95.1 ps worst slack, 0 TNS, ideal clocks | place1 |
 | hold at FF | 8 ps uncertainty | -10.3 ps before hold repair | place1 |
-| throughput | candidate cycles x lanes at most 288 | see the bench's workload run | bench |
+| throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | bench, `test=workload` |
 | outline | 2:1, 54% utilization | 257.04 x 130.68 um die, 252.72 x 126.36 um core, 54.1% at floorplan | place1 |
 | cells | about 48,000 placed | 48,472 synthesized, 50,894 placed (3,838 taps besides) | place1 |
 | SLVT share | at most 35% | 8.6% | place1 |
@@ -36,7 +36,15 @@ routing and the full `signoff` run are the next work. The RTL is not frozen.
 | IR drop | 3% per rail | not measured | |
 | routing, DRC, LVS | clean | not run | |
 
-Figures come from commit-time runs recorded in runs/ (runs/runs.rst).
+Figures of run place1 come from commit 55d2f16 (the RTL of 56b7d73); the runs table in runs/ lists every run, and the run record of place0 and place1 gives their causes and fixes.
+
+## Open items
+
+- Bench run `test=access_resets,seed=6` fails and is listed in signoff/pending: a MODE write that the core carries out just before a core reset acts is undone by the reset, and the register-access rules do not yet say which outcome holds in that window.
+- A trial global route of place1 overflows by 488 in the gap between the window macro L0 and the south-west macro pair; the floorplan must change before routing (run record of place1).
+- `scan_en` is not yet buffered; the shift mode needs a buffer tree for it.
+- Mutants and coverage do not run in CI yet, because the bench does not pass in full.
+- The assertions in row fetch fire when the RTL starts from a random state, before reset has acted.
 
 ## Layout of the repository
 
