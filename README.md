@@ -71,7 +71,7 @@ if any other tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: model tests, unit benches, `signoff run --only lock,design,bench`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of `.ci/run` (about 22 minutes on 8 threads): model tests, unit benches, `signoff run --only lock,design,bench`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement under build/flow/ |
 | `make check-floorplan`, `make check-placed` | the project's floorplan, scan and placement checks |
 | `scripts/check_scan_shift.sh` | the scan shift simulation through every chain |
