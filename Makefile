@@ -34,6 +34,33 @@ check-placed: place
 early: place
 	signoff run signoff/bdof_satd.toml --early build/flow/results/asap7/bdof_satd/base/3_place.odb --out build/signoff/early -j $(NUM_CORES)
 
+# Clock tree, routing and the final database
+# make place, cts, route and finish each run the flow's stages up to their own.
+.PHONY: cts route finish
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Hand-off views: GDS, abstract LEF, timing models by corner, netlist, SPEF, SDC
+VIEWS = build/views
+RESULTS = build/flow/results/asap7/bdof_satd/base
+.PHONY: views
+views: finish
+	rm -rf $(VIEWS)
+	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_slow.log 2>&1
+	VIEW_CORNER=fast VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_fast.log 2>&1
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bdof_satd.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/bdof_satd.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/bdof_satd.spef
+	cp flow/bdof_satd_func.sdc flow/bdof_satd_shift.sdc $(VIEWS)/
+	cp build/flow/reports/asap7/bdof_satd/base/slice_place.rpt $(VIEWS)/
+	cp flow/scripts/slice_place.tcl $(VIEWS)/
+
 # Function
 .PHONY: test-model unit-bench bench
 test-model:

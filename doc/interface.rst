@@ -140,9 +140,15 @@ running                                          rose keep the old mode; those w
                                                  accepted in between, either
 ``MODE`` read after a write                      returns the written value once the write's ``csr_ack``
                                                  has risen
-``rst_n`` low during an access                   the access is carried out after ``rst_n`` rises, on the
-                                                 reset state, and then acknowledged; if ``csr_ack`` had
-                                                 already risen, nothing is repeated
+``rst_n`` falls before ``csr_req`` rises and     the access is carried out after ``rst_n`` rises, on the
+is still low when it rises                       reset state, and then acknowledged
+``rst_n`` falls while ``csr_req`` is 1 and        the core carries the access out before its reset acts,
+``csr_ack`` is 0                                 after the reset, or both, and which is free; ``csr_ack``
+                                                 rises once, either up to 4 ``cfg_clk`` cycles after
+                                                 ``rst_n`` fell or after the core leaves reset; a write
+                                                 leaves ``MODE`` or the counter at its reset value or at
+                                                 the written result
+``rst_n`` falls while ``csr_ack`` is 1            nothing is repeated, and the reset clears what was written
 ``cfg_rst_n`` low during an access               ``csr_ack`` and ``csr_rdata`` fall to 0; the access was
                                                  carried out once or not at all; after the reset, a new
                                                  request is served normally
@@ -167,7 +173,7 @@ least 8 cycles of its own clock (8 ns for ``rst_n``, 40 ns for
   again with row 0 of a candidate, and ``row_ready`` rises within 4 cycles of
   the core leaving reset.
 * While the configuration side is in reset, ``csr_ack`` and ``csr_rdata`` are
-  0. The streams carry on as before.
+  0, and the core carries out no access. The streams carry on as before.
 * A cost that was offered and not taken when ``rst_n`` fell is lost.
 
 Scan

@@ -310,13 +310,22 @@ the port during a core reset is carried out after the reset.
 
 ``cfg_rst_n`` low clears only the configuration side of the register port.
 ``csr_ack`` and ``csr_rdata`` are 0 while it is in reset. The core keeps
-running, with its mode and counters.
+running, with its mode and counters, and carries out no access.
 
 Each reset must be held low for at least 8 cycles of its own clock. Three of
 them fill the synchronizer, one opens the clock gates through their enable
 latch, and the rest clear every register that takes the reset. The
 four-phase crossing needs no longer reset, because each side drops its own
 level and the other side follows.
+
+At power-up the request level is unknown until the configuration reset has
+acted, which takes up to four ``cfg_clk`` cycles (20 ns), while a core reset
+of the minimum length ends after about 11 ns. The core would then see an
+unknown request and could carry out a write that nobody sent. The
+``cfg_rst_n`` pin therefore also has a three-stage synchronizer in ``clk``,
+and the core ignores the request level while it shows the configuration side
+in reset. The four-state simulation of the synthesized netlist found this
+case, with ``MODE`` unknown after both resets of minimum length.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -387,25 +396,30 @@ a margin of 2.16 um (eight rows) a die of 257.04 by 130.68 um.
   30 um channel. L0 is mirrored, because the macro has every pin on its west
   edge. The 30 um channel holds 1,046 signal pins of the pair at the M4 pitch
   with room for the read registers.
-* ``u_grad_h`` and ``u_grad_v`` sit in the south-west corner and
-  ``u_pred_sum`` and ``u_orig`` in the south-east corner, flush with the
-  edges, each pair facing a 20 um channel.
-* Soft blockages keep the three channels for the macro pins, their registers
-  and repair buffers.
+* ``u_grad_h`` and ``u_grad_v`` stand one above the other on the west edge,
+  and ``u_pred_sum`` and ``u_orig`` on the east edge, each column flush with
+  the south edge and 94.68 um tall. Both columns turn their pins toward the
+  lanes, so their channel is the lane area itself.
+* A soft blockage keeps the window channel for the macro pins, their
+  registers and repair buffers.
 * The row stream pins lie on the north edge in two groups of up to 80 um on
-  either side of the window pair, the cost stream in the middle of the south
-  edge, and the register port, clocks, resets and scan pins on the east edge,
-  with ``clk`` at the middle.
-* The bit-slicing script places the 1,152 gradient, 1,611 correlation and
+  either side of the window pair, and the cost stream in the middle of the
+  south edge. ``clk`` enters at the middle of the east edge on M6, which
+  passes over the east column. The register port, resets and scan pins sit
+  on M4 above the east column.
+* The bit-slicing script places the 1,152 gradient, 1,627 correlation and
   560 correction registers in lane and bit order before global placement and
-  fixes them. Lane slices run west to east, gradient registers fill each
-  slice from the top and correction registers from the bottom, and the
-  correlation registers sit between the lanes they read.
+  fixes them. The eight lane slices share the 183.6 um between the two
+  columns, west to east. Gradient registers fill each slice from the top
+  (below the window pair in lanes 2 to 5) and correction registers from the
+  bottom, and the correlation registers sit between the lanes they read.
 
-Run place1 found the north and south macros too close in x: L0's west edge
-lies over the south-west pair, and a trial global route overflowed in the 33
-um gap between them. The next floorplan moves the south pairs toward their
-corners (run record of place1).
+The first floorplan (runs place0 and place1) put the south macros in facing
+pairs in the south-west and south-east corners. Each pair then reached 9 um
+under the window pair, and the 32 um strip between L0 and the south-west
+pair carried every east-west wire of the outer lanes, so a trial global route
+overflowed there. The columns leave the whole middle of the core open from
+the south edge to the window pair (run record of route1).
 
 Power grid
 ----------

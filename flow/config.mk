@@ -64,6 +64,26 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 
+# Placement repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/pre_resize.tcl
+
+# Clock tree
+# The tree is built from the clk port with its wires estimated on M5. SLVT
+# buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um
+# keep the slews sharp, so that insertion delay and skew stay within 350 and
+# 80 ps at SS (run record of route2). The SRAM clock pins stay on the tree
+# builder's tree for gates and macros, whose latency pass balances them with
+# the registers. Timing repair waits until post_cts.tcl has read the
+# constraints again.
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 30
+export CTS_BUF_DISTANCE       = 60
+export MIN_CLK_ROUTING_LAYER  = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+
 # Repair
 # A little extra hold slack covers the 4 to 6 ps that flat timing loses
 # against the flow's own estimate.

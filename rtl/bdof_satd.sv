@@ -53,6 +53,15 @@ module bdof_satd
     .rst  (cfg_rst)
   );
 
+  // configuration reset seen from the core, for the register port crossing
+  logic cfg_rst_in_core;
+
+  reset_sync u_cfg_reset_core (
+    .clk  (clk),
+    .rst_n(cfg_rst_n),
+    .rst  (cfg_rst_in_core)
+  );
+
   // row fetch
   logic                      mode_bdof_en;
   logic                      start_grant;
@@ -415,6 +424,7 @@ module bdof_satd
     .csr_rdata      (csr_rdata),
     .clk            (clk),
     .rst            (rst),
+    .cfg_rst_in_core(cfg_rst_in_core),
     .candidate_event(candidate_event),
     .cost_event     (cost_event),
     .parity_event   (parity_event),

@@ -93,6 +93,16 @@ module cost_fifo
   assign waiting = count_q;
   assign processing = (reserved_q != count_q);
 
-  push_has_room : assert property (@(posedge clk) disable iff (rst) !push || count_q != 3'(DEPTH));
+  // Checks start once the first reset has acted, so that a random start
+  // state before it is not judged. Synthesis removes this register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  push_has_room : assert property (@(posedge clk) disable iff (rst || !checks_armed) !push || count_q != 3'(DEPTH));
 
 endmodule

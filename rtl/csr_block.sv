@@ -21,6 +21,7 @@ module csr_block
   // core side
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  cfg_rst_in_core,
   input  logic                  candidate_event,
   input  logic                  cost_event,
   input  logic                  parity_event,
@@ -128,13 +129,19 @@ module csr_block
     .q  (req_seen)
   );
 
-  assign access = req_seen && !ack_level_q;
+  // The request level is unknown until the configuration reset has acted,
+  // and that reset can end after the core's. The core therefore ignores the
+  // level while the configuration reset pin, synchronized into clk, is low.
+  logic req_valid;
+
+  assign req_valid = req_seen && !cfg_rst_in_core;
+  assign access = req_valid && !ack_level_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_level_q <= 1'b0;
     end else begin
-      ack_level_q <= req_seen;
+      ack_level_q <= req_valid;
     end
   end
 

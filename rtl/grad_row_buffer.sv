@@ -148,8 +148,18 @@ module grad_row_buffer
     end
   end
 
-  read_in_odd_cycle : assert property (@(posedge clk) disable iff (rst) !read_issue || !even_cycle);
-  write_in_time : assert property (@(posedge clk) disable iff (rst) !(last_part && write_pending_q && !write));
+  // Checks start once the first reset has acted, so that a random start
+  // state before it is not judged. Synthesis removes this register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  read_in_odd_cycle : assert property (@(posedge clk) disable iff (rst || !checks_armed) !read_issue || !even_cycle);
+  write_in_time : assert property (@(posedge clk) disable iff (rst || !checks_armed) !(last_part && write_pending_q && !write));
 
   // macros
   logic       macro_enable;

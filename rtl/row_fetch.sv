@@ -294,8 +294,18 @@ module row_fetch
     .rdata  (read_l1)
   );
 
-  write_in_even_cycle : assert property (@(posedge clk) disable iff (rst) !in_valid_q || even_cycle);
-  read_in_odd_cycle : assert property (@(posedge clk) disable iff (rst) !read_window || !even_cycle);
+  // Checks start once the first reset has acted, so that a random start
+  // state before it is not judged. Synthesis removes this register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  write_in_even_cycle : assert property (@(posedge clk) disable iff (rst || !checks_armed) !in_valid_q || even_cycle);
+  read_in_odd_cycle : assert property (@(posedge clk) disable iff (rst || !checks_armed) !read_window || !even_cycle);
 
   // original macro, rows 1 to 16 of a candidate
   logic                write_orig;
@@ -317,7 +327,7 @@ module row_fetch
     .rdata  (read_orig)
   );
 
-  orig_read_in_odd_cycle : assert property (@(posedge clk) disable iff (rst) !orig_read || !even_cycle);
+  orig_read_in_odd_cycle : assert property (@(posedge clk) disable iff (rst || !checks_armed) !orig_read || !even_cycle);
 
   // window read register and line buffer
   logic                      read_data_q;

@@ -260,7 +260,9 @@ module satd_unit
   end
 
   // Candidate total in carry-save form. The fourth row of subblock row 0
-  // loads it, so no clear is needed.
+  // loads it. The reset is there for simulation only: without it the
+  // synthesized load keeps an unknown in four-state simulation, because it
+  // still reads the old total where the new one does not depend on it.
   logic [TOTAL_W-1:0] total_sum;
   logic [TOTAL_W-1:0] total_carry;
   logic [TOTAL_W-1:0] with_count_sum;
@@ -275,7 +277,10 @@ module satd_unit
   assign kept_carry = first[6] ? '0 : total_carry;
 
   always_ff @(posedge gclk) begin
-    if (coef[6]) begin
+    if (rst) begin
+      total_sum <= '0;
+      total_carry <= '0;
+    end else if (coef[6]) begin
       {total_sum, total_carry} <= compress4(kept_sum, kept_carry, with_count_sum, with_count_carry);
     end
   end

@@ -67,7 +67,7 @@ proc um {value} {
 }
 
 # Macros, their orientation and place
-set orientations {u_win_l0 MY u_win_l1 R0 u_grad_h MY u_grad_v R0 u_pred_sum MY u_orig R0}
+set orientations {u_win_l0 MY u_win_l1 R0 u_grad_h MY u_grad_v MY u_pred_sum R0 u_orig R0}
 set boxes [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -106,11 +106,27 @@ if {[dict size $boxes] == 6} {
   foreach name {u_win_l0 u_win_l1} {
     result [expr {[$core yMax] - [[dict get $boxes $name] yMax] <= $track}] "$name flush with the north core edge"
   }
-  foreach name {u_grad_h u_grad_v u_pred_sum u_orig} {
+  foreach name {u_grad_h u_pred_sum} {
     result [expr {[[dict get $boxes $name] yMin] - [$core yMin] <= $track}] "$name flush with the south core edge"
   }
-  result [expr {[[dict get $boxes u_grad_h] xMin] - [$core xMin] <= $track}] "u_grad_h flush with the west core edge"
-  result [expr {[$core xMax] - [[dict get $boxes u_orig] xMax] <= $track}] "u_orig flush with the east core edge"
+  foreach name {u_grad_h u_grad_v} {
+    result [expr {[[dict get $boxes $name] xMin] - [$core xMin] <= $track}] "$name flush with the west core edge"
+  }
+  foreach name {u_pred_sum u_orig} {
+    result [expr {[$core xMax] - [[dict get $boxes $name] xMax] <= $track}] "$name flush with the east core edge"
+  }
+  foreach {lower upper} {u_grad_h u_grad_v u_pred_sum u_orig} {
+    set gap [expr {([[dict get $boxes $upper] yMin] - [[dict get $boxes $lower] yMax]) / $dbu}]
+    result [expr {$gap >= 0.0 && $gap <= 2.0}] "$upper stands on $lower, gap [format %.2f $gap] um"
+  }
+
+  # No column may reach under the window pair, or the strip between them
+  # carries the outer lanes' wires.
+  foreach name {u_grad_h u_grad_v u_pred_sum u_orig} {
+    set box [dict get $boxes $name]
+    set clear [expr {[$box xMax] < [$left xMin] || [$box xMin] > [$right xMax]}]
+    result $clear "$name clear of the window pair in x"
+  }
 }
 
 # Keep-outs: no row and no cell within the halo of a macro, and the channels
@@ -146,7 +162,7 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-result [expr {$soft >= 3}] "$soft soft blockages over the macro channels, wanted 3"
+result [expr {$soft >= 1}] "$soft soft blockage over the window channel, wanted 1"
 
 # Pins on their edges
 set edge_of {row_ north cost_ south csr_ east scan_ east clk east cfg_clk east rst_n east cfg_rst_n east}

@@ -4,7 +4,7 @@
 read_db $::env(TRIAL_ODB)
 
 # Same layers and adjustment as the flow
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # The router keeps going past overflow, so the congestion can be read

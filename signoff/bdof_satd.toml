@@ -1,5 +1,5 @@
 # Sign-off configuration of bdof_satd, the one flat level
-include = "signoff/bdof_satd.limits.toml"
+include = ["signoff/bdof_satd.limits.toml", "signoff/bdof_satd.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -43,4 +43,4 @@ reason = "held while the request level is up, and read only after the synchroniz
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into a three-stage synchronizer"
+reason = "asynchronous reset pins, each into a three-stage synchronizer in its own domain, and cfg_rst_n also into one in clk that masks the register request"

@@ -79,20 +79,26 @@ source $::env(MAKE_TRACKS)
 puts "  die outline         [format %.3f $die_ux] x [format %.3f $die_uy] um"
 
 # Macros
+# The window pair sits at the middle of the north edge with its pins facing a
+# channel. The four gradient-row and original macros stand in two columns on
+# the west and east edges, pins facing the lanes. Facing pairs along the south
+# edge overlapped the window pair by 9 um at each end, and the 32 um strip
+# left between them carried every east-west wire of the outer lanes.
 set ram_width 33.25
 set ram_height 46.8
 set window_channel 30.0
-set corner_channel 20.0
+set stack_gap 1.08
 set middle [expr {($core_lx + $core_ux) / 2.0}]
+set upper_y [expr {$core_ly + $ram_height + $stack_gap}]
 
 # The kit's macro has every pin on its west edge, so MY turns them to the east.
 set sites [dict create \
   u_win_l0   [list [expr {$middle - $window_channel / 2 - $ram_width}] [expr {$core_uy - $ram_height}] MY] \
   u_win_l1   [list [expr {$middle + $window_channel / 2}] [expr {$core_uy - $ram_height}] R0] \
   u_grad_h   [list $core_lx $core_ly MY] \
-  u_grad_v   [list [expr {$core_lx + $ram_width + $corner_channel}] $core_ly R0] \
-  u_pred_sum [list [expr {$core_ux - 2 * $ram_width - $corner_channel}] $core_ly MY] \
-  u_orig     [list [expr {$core_ux - $ram_width}] $core_ly R0]]
+  u_grad_v   [list $core_lx $upper_y MY] \
+  u_pred_sum [list [expr {$core_ux - $ram_width}] $core_ly R0] \
+  u_orig     [list [expr {$core_ux - $ram_width}] $upper_y R0]]
 
 dict for {name site} $sites {
   set found {}
@@ -126,25 +132,15 @@ dict for {name site} $sites {
     [expr {[$box yMin] / double($dbu)}] $orient]
 }
 
-# Channel blockages
-# The pin edges of each macro pair face a channel, which the placer would
-# otherwise fill with logic. Soft blockages keep the channels for the macro
-# pins, the fixed read registers and repair buffers. A partial blockage is
-# not used, because the detailed placer takes it as a hard one.
-proc channel_blockage {x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  $blockage setSoft
-}
-channel_blockage [expr {$middle - $window_channel / 2}] [expr {$core_uy - $ram_height}] \
-  [expr {$middle + $window_channel / 2}] $core_uy
-channel_blockage [expr {$core_lx + $ram_width}] $core_ly \
-  [expr {$core_lx + $ram_width + $corner_channel}] [expr {$core_ly + $ram_height}]
-channel_blockage [expr {$core_ux - $ram_width - $corner_channel}] $core_ly \
-  [expr {$core_ux - $ram_width}] [expr {$core_ly + $ram_height}]
+# Channel blockage
+# The pin edges of the window pair face a channel, which the placer would
+# otherwise fill with logic. A soft blockage keeps it for the macro pins, the
+# fixed read registers and repair buffers. A partial blockage is not used,
+# because the detailed placer takes it as a hard one.
+set channel [odb::dbBlockage_create $block \
+  [expr {round(($middle - $window_channel / 2) * $dbu)}] [expr {round(($core_uy - $ram_height) * $dbu)}] \
+  [expr {round(($middle + $window_channel / 2) * $dbu)}] [expr {round($core_uy * $dbu)}]]
+$channel setSoft
 
 # Pins
 # Every pin is placed here at an even spacing and fixed, so that the flow's
@@ -204,12 +200,15 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 spread_pins $cost_pins M5 south [expr {$middle - 10.0}] [expr {$middle + 10.0}]
 
-# East edge, above the south-east macros. clk is at the middle of the edge,
-# with the core-domain pins below it and the configuration domain above.
-set east_floor [expr {$core_ly + $ram_height + 4.0}]
+# East edge. clk enters at the middle of the edge on M6, which passes over
+# the east macro column. The other east pins sit above that column on M4,
+# the core-domain pins below the configuration domain.
 set east_middle [expr {($core_ly + $core_uy) / 2.0}]
-spread_pins clk M4 east [expr {$east_middle - 0.5}] [expr {$east_middle + 0.5}]
+set die_ux_um [expr {[[$block getDieArea] xMax] / double($dbu)}]
+place_pin -pin_name clk -layer M6 -location [list $die_ux_um $east_middle] -pin_size {0.128 0.032} \
+  -force_to_die_boundary
 
+set east_floor [expr {$upper_y + $ram_height + 3.0}]
 set core_pins {rst_n scan_en}
 for {set chain 0} {$chain < 7} {incr chain} {
   lappend core_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -220,5 +219,7 @@ foreach bus {csr_addr csr_wdata csr_rdata} width {8 32 32} {
     lappend config_pins "$bus\[$bit\]"
   }
 }
-spread_pins $core_pins M4 east $east_floor [expr {$east_middle - 1.0}]
-spread_pins $config_pins M4 east [expr {$east_middle + 1.0}] [expr {$core_uy - 2.0}]
+set east_split [expr {$east_floor + ($core_uy - 2.0 - $east_floor) * [llength $core_pins] / \
+  double([llength $core_pins] + [llength $config_pins])}]
+spread_pins $core_pins M4 east $east_floor $east_split
+spread_pins $config_pins M4 east $east_split [expr {$core_uy - 2.0}]

@@ -177,9 +177,25 @@ if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] } {
 }
 set gap [expr { max(2, $pad) * $site_width }]
 set pitch [expr { $site_width * int(ceil(4.0 * $widest / $site_width)) }]
+# The slices share the width left between the macro columns at the core's
+# mid-height.
 set core [$block getCoreArea]
 set core_x [$core xMin]
-set core_width [expr { [$core xMax] - $core_x }]
+set core_end [$core xMax]
+set core_middle_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set core_middle_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { ![[$inst getMaster] isBlock] || [$box yMin] > $core_middle_y || [$box yMax] < $core_middle_y } {
+    continue
+  }
+  if { [$box xMax] < $core_middle_x } {
+    set core_x [expr { max($core_x, [$box xMax]) }]
+  } elseif { [$box xMin] > $core_middle_x } {
+    set core_end [expr { min($core_end, [$box xMin]) }]
+  }
+}
+set core_width [expr { $core_end - $core_x }]
 set slots_per_line [expr { $core_width / $pitch }]
 
 # Legal x in a slot, or -1. A slot holds one register with the gap kept on
