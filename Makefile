@@ -58,8 +58,23 @@ views: finish
 	cp $(RESULTS)/6_final.v $(VIEWS)/bdof_satd.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bdof_satd.spef
 	cp flow/bdof_satd_func.sdc flow/bdof_satd_shift.sdc $(VIEWS)/
-	cp build/flow/reports/asap7/bdof_satd/base/slice_place.rpt $(VIEWS)/
 	cp flow/scripts/slice_place.tcl $(VIEWS)/
+
+# Sign-off: the command's full run, then the project's own checks for the
+# targets that it does not measure. Every step runs, and the target fails if
+# any of them failed. The command exits 0 when its only misses are pending.
+CHECKS = build/checks
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) || status=1; \
+	CHECK_LOGS=$(CHECKS) scripts/check_clock_tree.sh || status=1; \
+	CHECK_LOGS=$(CHECKS) openroad -exit -no_splash scripts/check_final.tcl || status=1; \
+	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(RESULTS)/1_2_yosys.v || status=1; \
+	tb/fourstate/run.sh --work $(CHECKS)/fourstate_final $(RESULTS)/6_final.v || status=1; \
+	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(CHECKS)/scan_shift || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
+	exit $$status
 
 # Function
 .PHONY: test-model unit-bench bench
@@ -70,7 +85,7 @@ unit-bench:
 	$(MAKE) -C tb/unit all BUILD=$(CURDIR)/build/unit
 
 bench:
-	signoff run signoff/bdof_satd.toml --only lock,design,bench --out build/signoff/function -j $(NUM_CORES)
+	signoff run signoff/bdof_satd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration: function first, then the flow through placement
 .PHONY: ci

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Each finding below came with a
-failing case. A second set of cases, found by reading the plan, is entered at
-the end of the table. The covering test or run is named for each.
+failing case. Cases found later, by reading the plan or by runs and tests,
+are entered at the end of the table. The covering test or run is named for each.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +24,12 @@ the end of the table. The covering test or run is named for each.
    - A toggle crossing reset on one side drops a write and raises ``csr_ack`` during the core's reset, or invents an access.
    - blocking
    - Four-phase level handshake, each level reset in its own domain; a held request is served after a core reset.
-   - bench runs ``test=resets`` (each reset alone and both, an access right after each reset) and ``test=access_resets`` (resets swept over the cycles of one access), which fails and is listed as open
+   - bench runs ``test=resets`` (each reset alone and both, an access right after each reset) and ``test=access_resets`` (core resets swept over the cycles of a ``MODE`` and a ``SCRATCH`` write, judged against the outcome table of the interface description)
  * - DR3
    - Gate enables are 0 during reset, so gated registers keep X or scan contents; a gated cost FIFO can stop after a long stall.
    - serious
    - Every gate enable includes the synchronized reset; the cost FIFO, output register and valid bits run on the ungated clock.
-   - four-state Icarus run after reset (not yet run); bench runs ``test=resets`` and ``test=backpressure`` (long cost stop)
+   - four-state Icarus run of the synthesized netlist (``tb/fourstate``, passes on route2's netlist after the fix of DR15); bench runs ``test=resets`` and ``test=backpressure`` (long cost stop)
  * - DR4
    - A mode write in mid-candidate refines some subblock rows and averages others.
    - serious
@@ -39,7 +39,7 @@ the end of the table. The covering test or run is named for each.
    - South macros under the window pair leave a 28.4 um strip for the centre lanes.
    - serious
    - South macros in facing pairs in the south-west and south-east corners; a channel between the window macros; row pins either side of the pair.
-   - floorplan script and the placed density and congestion maps of run place1; its trial global route still overflows where the window macro L0 lies over the south-west pair, so the floorplan changes again (run record place1)
+   - placed density and congestion maps of run place1, whose trial global route overflowed where L0 lay over the south-west pair; replaced by the columns of DR14
  * - DR6
    - One feed point a bump reads about 3.4% of static drop at 2 W/mm2.
    - serious
@@ -80,3 +80,18 @@ the end of the table. The covering test or run is named for each.
    - serious
    - Mode bits are sampled when row 0 of a candidate is accepted and stored with its tag; the order is free only when the write overlaps that acceptance.
    - bench run ``test=registers`` (BDOF disabled while accepted candidates wait on a stopped cost stream)
+ * - DR14
+   - The facing south pairs reach 9 um under the window pair, and the 32 um strip between L0 and the south-west pair carries every east-west wire of the outer lanes (trial global route of place1: 488 overflow, all there).
+   - serious
+   - The gradient-row and original macros stand in columns on the west and east edges, pins facing the lanes; the slices share the width between the columns.
+   - global route of run route2 (no overflow on any layer); ``scripts/check_floorplan.tcl`` holds each column clear of the window pair in x
+ * - DR15
+   - Both resets at their minimum length at power-up: the core leaves reset about 11 ns after the pins fall, before the configuration reset has cleared the request level (up to 20 ns), so an unknown request can carry out a write.
+   - serious
+   - ``cfg_rst_n`` also has a synchronizer in ``clk``, and the core ignores the request level while it is active.
+   - four-state Icarus run (``MODE`` unknown before the fix, known after); bench run ``test=resets`` from a random start
+ * - DR16
+   - The tree builder's latency pass padded the register tree by ten buffers to match its estimate of the gated branches, which gave 330 to 460 ps of insertion and 128 ps of skew at SS.
+   - serious
+   - SLVT clock buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um; the SRAM clock pins stay on the builder's tree for gates and macros, which balanced them better than the nearest register leaf did.
+   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.tcl`` at every corner and mode

@@ -52,10 +52,13 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
 # Scan and slice scripts called from the hooks
+# scan_stitch.tcl links the chains after global placement and
+# scan_reorder.tcl orders them by clock leaf after the tree is built.
 # slice_place.tcl is sourced twice: with ::slice_step set to "place" before
 # global placement, and to "report" after detailed placement.
 export SCAN_SWAP_TCL   = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_REORDER_TCL = $(FLOW_DIR)/scripts/scan_reorder.tcl
 export SLICE_PLACE_TCL = $(FLOW_DIR)/scripts/slice_place.tcl
 export SCAN_CHAINS     = 8
 

@@ -43,5 +43,13 @@ report_checks -path_delay min -format end -group_path_count 5 >> $out/bdof_satd_
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/bdof_satd.lef
+
+  # Displacement report of the sliced registers on the final layout. A miss
+  # is reported here and judged by scripts/check_final.tcl.
+  set ::slice_step report
+  set ::slice_report $out/slice_place.rpt
+  if {[catch {source flow/scripts/slice_place.tcl} message]} {
+    puts "write_views: $message"
+  }
 }
 puts "write_views: $corner model in $out/bdof_satd_$corner.lib"

@@ -3,10 +3,14 @@ include = ["signoff/bdof_satd.limits.toml", "signoff/bdof_satd.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's work folder; -D flow=FOLDER judges another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/bdof_satd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bdof_satd/base/6_final.odb"
-gds = "build/flow/results/asap7/bdof_satd/base/6_final.gds"
+synth = "$flow/results/asap7/bdof_satd/base/1_2_yosys.v"
+odb = "$flow/results/asap7/bdof_satd/base/6_final.odb"
+gds = "$flow/results/asap7/bdof_satd/base/6_final.gds"
 
 # The kit ships only an empty stub of this macro
 [[macro]]

@@ -48,6 +48,8 @@ package bdof_bench_pkg;
       mode_known = 1;
       cost_ready_percent = 100;
       csr_end_time = -1.0;
+      core_fall_time = 0.0;
+      core_rise_time = -1.0;
       vif.rst_n = 0;
       vif.cfg_rst_n = 0;
       vif.row_valid = 0;
@@ -121,6 +123,9 @@ package bdof_bench_pkg;
     bit        ack_previous;
     bit [31:0] rdata_previous;
     int        req_low_samples;
+    realtime   core_fall_time;
+    realtime   core_rise_time;
+    realtime   ack_rise_time;
 
     // Core-side monitor
 
@@ -243,7 +248,7 @@ package bdof_bench_pkg;
     function automatic void core_sample();
       cycle++;
       row_taken_previous = row_taken;
-      row_taken = vif.row_valid && vif.row_ready;
+      row_taken = core_armed && vif.row_valid && vif.row_ready;
 
       if (!vif.rst_n) begin
         if (core_low_run == 0)
@@ -304,6 +309,14 @@ package bdof_bench_pkg;
           fail("csr_ack fell while csr_req was still 1");
         if (vif.csr_ack && req_low_samples >= 3 && !cfg_disturbed)
           fail("csr_ack still 1 two cycles after csr_req fell");
+
+        // An access the core took just before its reset acted may still be
+        // acknowledged, but no later one until the core has left reset.
+        ack_rise_time = $realtime - cfg_period;
+        if (vif.csr_ack && !ack_previous && ack_rise_time > core_fall_time + 4 * cfg_period &&
+            (core_rise_time < core_fall_time || ack_rise_time < core_rise_time + (RESET_RELEASE - 1) * clk_period))
+          fail($sformatf("csr_ack rose %0.3f ns after rst_n fell, with the core still in reset",
+                         ack_rise_time - core_fall_time));
       end
 
       ack_previous = cfg_armed && vif.csr_ack;
@@ -351,6 +364,7 @@ package bdof_bench_pkg;
 
     int        requests_raised;
     bit        csr_abort;
+    realtime   csr_request_time;
     realtime   csr_ack_time;
     realtime   csr_end_time;
     int        csr_total_at_request [8];
@@ -380,6 +394,7 @@ package bdof_bench_pkg;
       vif.csr_we = write;
       vif.csr_wdata = write ? data : patterns::random32();
       vif.csr_req = 1;
+      csr_request_time = $realtime;
       falls_at_request = core_falls;
       touched = core_in_reset_now();
       csr_total_at_request = event_total;
@@ -1099,59 +1114,106 @@ package bdof_bench_pkg;
       check_counters("counters after both resets");
     endtask
 
-    // A core reset that starts offset core cycles after csr_req rises. If
-    // csr_ack rose before rst_n fell, the access was done on the old state and
-    // is not repeated. Otherwise it must be carried out on the reset state
-    // and acknowledged only after rst_n has risen.
-    task automatic sweep_core_reset(bit write, int offset, inout int judged);
+    // A core reset of length cycles during one access to MODE or SCRATCH.
+    // With offset >= 0 rst_n falls offset core cycles after csr_req rises,
+    // otherwise the request rises -offset cycles into the reset. The register
+    // is preloaded so that every outcome leaves its own value.
+    task automatic sweep_core_reset(bit write, bit [7:0] address, int offset, int length, inout int judged);
       bit [31:0] value;
       bit [31:0] after;
+      bit [31:0] preload;
+      bit [31:0] written;
+      bit [31:0] reset_value;
+      bit [31:0] result;
+      bit [31:0] before_value;
+      bit [31:0] after_value;
       bit acknowledged;
       realtime fall_time;
+      realtime rise_time;
+      realtime left_time;
+      realtime request_at;
       realtime acked_at;
-      int expected;
+      bit done_before;
+      bit done_after;
       int raised;
+      string what;
 
-      if (write)
-        csr_write(REG_MODE, 1);
-      else
-        csr_write(REG_MODE, 0);
+      if (address == REG_MODE) begin
+        reset_value = 1;
+        preload = write ? 1 : 0;
+        written = 0;
+      end else begin
+        reset_value = 0;
+        preload = patterns::random32() | 32'h100;
+        written = preload ^ (patterns::random32() | 32'h1);
+      end
+      csr_write(address, preload);
       raised = requests_raised;
       fork
         begin
-          csr_access(write, REG_MODE, 0, value, acknowledged);
+          if (offset < 0)
+            wait_cycles(-offset);
+          csr_access(write, address, written, value, acknowledged);
+          request_at = csr_request_time;
           acked_at = csr_ack_time;
         end
         begin
-          while (requests_raised == raised)
-            @(negedge vif.clk);
-          wait_cycles(offset);
+          if (offset >= 0) begin
+            while (requests_raised == raised)
+              @(negedge vif.clk);
+            wait_cycles(offset);
+          end
           fall_time = $realtime;
           vif.rst_n = 0;
-          wait_cycles(8);
+          wait_cycles(length);
+          rise_time = $realtime;
           vif.rst_n = 1;
         end
       join
       wait_cycles(12);
-      csr_read(REG_MODE, after);
+      csr_read(address, after);
+      result = write ? after : value;
+      what = $sformatf("%s %s with a %0d-cycle core reset at offset %0d",
+                       address == REG_MODE ? "MODE" : "SCRATCH", write ? "write" : "read", length, offset);
+      note($sformatf("%s: reset at %0.3f, request at %0.3f, ack at %0.3f, returned 0x%08h, after 0x%08h",
+                     what, fall_time, request_at, acked_at, value, after));
 
-      note($sformatf("core reset sweep: %s, offset %0d, reset at %0.3f, ack at %0.3f, returned %0d, MODE after %0d",
-                     write ? "write" : "read", offset, fall_time, acked_at, value, after));
-      if (acked_at < fall_time)
-        expected = write ? 1 : 0;
-      else
-        expected = write ? 0 : 1;
-      if (acked_at > fall_time)
+      // Done before the reset, a write is undone and a read returns the
+      // preload. Done after it, the write lands and the read returns the reset
+      // value. A request that meets the reset may be done either way or both,
+      // so it may leave either value, but its csr_ack must still rise early or
+      // after the reset. The documented three cycles of reset release get one
+      // cycle of slack, because the edge they count from is not fixed.
+      left_time = rise_time + (RESET_RELEASE - 1) * clk_period;
+      before_value = write ? reset_value : preload;
+      after_value = write ? written : reset_value;
+      if (acked_at < fall_time) begin
+        done_before = 1;
+        done_after = 0;
+      end else if (request_at > fall_time) begin
+        done_before = 0;
+        done_after = 1;
+        if (acked_at < left_time)
+          fail($sformatf("%s: csr_ack rose %0.3f ns after rst_n rose, before the core left reset",
+                         what, acked_at - rise_time));
+      end else begin
         judged++;
-      if (acked_at > fall_time && acked_at < fall_time + 8 * clk_period)
-        fail($sformatf("%s with a core reset %0d cycles after csr_req: csr_ack rose %0.3f ns after rst_n fell, before it rose",
-                       write ? "MODE write" : "MODE read", offset, acked_at - fall_time));
-      if (write && after != 32'(expected))
-        fail($sformatf("MODE write with a core reset %0d cycles after csr_req: MODE reads %0d, expected %0d",
-                       offset, after, expected));
-      if (!write && value != 32'(expected))
-        fail($sformatf("MODE read with a core reset %0d cycles after csr_req returned %0d, expected %0d",
-                       offset, value, expected));
+        done_before = 1;
+        done_after = 1;
+        if (acked_at > fall_time + 4 * cfg_period && acked_at < left_time)
+          fail($sformatf("%s: csr_ack rose %0.3f ns after rst_n fell, later than 4 cfg_clk cycles but before the core left reset",
+                         what, acked_at - fall_time));
+      end
+
+      if (!done_after && result != before_value)
+        fail($sformatf("%s: csr_ack rose before rst_n fell, but %s 0x%08h, expected 0x%08h",
+                       what, write ? "the register reads" : "the read returned", result, before_value));
+      else if (!done_before && result != after_value)
+        fail($sformatf("%s: the request rose after rst_n fell, but %s 0x%08h, expected 0x%08h",
+                       what, write ? "the register reads" : "the read returned", result, after_value));
+      else if (result != before_value && result != after_value)
+        fail($sformatf("%s: %s 0x%08h, expected 0x%08h or 0x%08h",
+                       what, write ? "the register reads" : "the read returned", result, before_value, after_value));
     endtask
 
     // A configuration reset during a MODE write from 1 to 0. The write is done
@@ -1228,19 +1290,30 @@ package bdof_bench_pkg;
       check_counters("counters after the sweeps");
     endtask
 
-    // Core reset in each cycle of a MODE write and of a MODE read
+    // Core reset in each cycle of an access, at the minimum length and at a
+    // length that parts the ack times of the two outcomes
     task automatic run_access_resets();
       int judged = 0;
       start_up(0);
-      for (int offset = 0; offset < 46; offset++) begin
-        sweep_core_reset(1, offset, judged);
-        sweep_core_reset(0, offset, judged);
+      for (int offset = -4; offset < 46; offset++) begin
+        sweep_core_reset(1, REG_MODE, offset, 8, judged);
+        sweep_core_reset(0, REG_MODE, offset, 8, judged);
+        sweep_core_reset(offset % 2 == 0, REG_SCRATCH, offset, 8, judged);
         if (offset % 8 == 0) begin
           fill_traffic(1, 8'(offset));
           wait_idle("candidate after a swept core reset");
         end
       end
-      require_cases(judged, 20, "accesses reset before their csr_ack");
+      for (int offset = -16; offset < 30; offset++)
+        sweep_core_reset(offset % 2 == 0, offset % 4 < 2 ? REG_MODE : REG_SCRATCH, offset, 24, judged);
+
+      // Accesses that the core takes just before its reset acts, again at the
+      // minimum length. The outcome also depends on where the cfg_clk edges
+      // fall, and the slow drift of that clock gives each pass another phase.
+      for (int pass = 0; pass < 4; pass++)
+        for (int offset = 8; offset < 19; offset++)
+          sweep_core_reset(offset % 2 == 0, pass % 2 == 0 ? REG_SCRATCH : REG_MODE, offset, 8, judged);
+      require_cases(judged, 60, "accesses reset before their csr_ack");
       check_counters("counters after the sweep");
     endtask
 

@@ -51,6 +51,14 @@ module bdof_satd_tb;
     if (tb != null)
       tb.core_drive();
 
+  always @(negedge ports.rst_n)
+    if (tb != null)
+      tb.core_fall_time = $realtime;
+
+  always @(posedge ports.rst_n)
+    if (tb != null)
+      tb.core_rise_time = $realtime;
+
   initial begin
     ports.clk = 0;
     ports.cfg_clk = 0;
@@ -85,6 +93,7 @@ module bdof_satd_tb;
     case (test_name)
       "resets":    watchdog_ns = 80000;
       "registers": watchdog_ns = 80000;
+      "access_resets": watchdog_ns = 80000;
       default:     watchdog_ns = 40000;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));

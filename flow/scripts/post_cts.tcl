@@ -1,3 +1,6 @@
+# Scan chains follow the clock leaves, which leaves fewer hops for hold repair
+source $::env(SCAN_REORDER_TCL)
+
 # Port budgets follow the built tree, so the constraints are read again before
 # timing repair.
 set ::clock_tree_built 1
