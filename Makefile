@@ -64,10 +64,12 @@ views: finish
 # targets that it does not measure. Every step runs, and the target fails if
 # any of them failed. The command exits 0 when its only misses are pending.
 CHECKS = build/checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) || status=1; \
+	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_LOGS=$(CHECKS) scripts/check_clock_tree.sh || status=1; \
 	CHECK_LOGS=$(CHECKS) openroad -exit -no_splash scripts/check_final.tcl || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(RESULTS)/1_2_yosys.v || status=1; \

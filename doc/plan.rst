@@ -430,6 +430,31 @@ carries straps of 0.544 um every 21.6 um, and M8 and M9 form a mesh of 1.6 um
 straps every 10.8 um. The vias between M6 and M7 and between M8 and M9 use a
 wider cut pitch to keep their spacing rules. No signal is routed above M7.
 
+Clock tree
+----------
+
+``clk`` enters at the middle of the east edge and the tree builder builds the
+tree from the port, with the clock wires estimated on M5 and routed on M5 to
+M7. It has 28 clock gates below the root, one for each lane, correction lane
+and stage group, and about 740 registers on the ungated clock (cost FIFO,
+output register, valid bits, sequencer and the register port's core side).
+The builder puts the gates and the six SRAM clock pins on one tree and the
+ungated registers on another, and its latency pass then pads the shorter
+branches. The buffers are SLVT (``BUFx16f``, ``BUFx12f``, ``BUFx6f``), in
+clusters of at most 12 sinks within 30 um and with a buffer every 60 um,
+because LVT buffers and the default clusters gave slow slews on the upper
+levels. After the tree the constraints are read again, so that the port
+budgets count from the built tree, and the scan chains are put in order by
+clock leaf before hold repair. The project's own script measures insertion
+delay (at most 350 ps) and skew (at most 80 ps, SRAM clock pins included) at
+both corners in both modes.
+
+We first took the SRAM clock pins off the macro tree and hung each on the
+nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
+from the macros, so the SRAMs became the latest sinks and hold repair ran
+out of buffers. Left on the builder's tree, the SRAM pins fall inside the
+spread of the registers (run record of route2).
+
 Timing budget
 -------------
 
@@ -452,3 +477,12 @@ reference in SystemVerilog, and compares it once against the model's vector
 files. Its workload run prints ``FIGURE candidate_cycles`` and ``FIGURE
 lanes``, whose product the specification holds to at most 288. Unit benches
 (tb/unit/) compare each arithmetic unit with the model.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit a1e4ee4, which added the power-up request fix
+(design review DR15) and the reset of the SATD total. Later RTL changes need
+a reason from a report, a review or a failing test. At 54% utilization the
+outline is a die of 257.04 by 130.68 um (33,590 um2) around a core of 252.72
+by 126.36 um (31,934 um2).

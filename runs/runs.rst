@@ -11,7 +11,14 @@ run      stage       WNS (ps)   TNS (ps)  hold (ps)   overflow         DRC      
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ================
 place0   placement   -56.3      -17,668   -9.5        not run          not run     51,205      place0, place1
 place1   placement   +95.1      0         -10.3       488 (trial)      not run     50,894      place0, place1
+route1   clock tree  failed     failed    -59.9       not run          not run     not saved   route2
+route2   detailed    +12.0      0         met         0                16,411      62,913      route2
+         routing
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
-repair, which the flow runs after the clock tree.
+repair at placement, and after it from the clock tree on. route1 stopped in
+hold repair after the tree (RSZ-0060) with 10,999 hold buffers inserted and
+wrote no database. route2's figures are from global
+routing, and its DRC count is the router's markers after its first iteration,
+where it was stopped.
