@@ -67,8 +67,9 @@ CHECKS = build/checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views
+signoff: finish
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_LOGS=$(CHECKS) scripts/check_clock_tree.sh || status=1; \
 	CHECK_LOGS=$(CHECKS) openroad -exit -no_splash scripts/check_final.tcl || status=1; \
