@@ -55,3 +55,28 @@ set_input_delay {*}$config -max 4000 $config_inputs
 set_input_delay {*}$config -min 0 $config_inputs
 set_output_delay {*}$config -max 4000 $config_outputs
 set_output_delay {*}$config -min 0 $config_outputs
+
+# Register port crossing
+# The two clocks still cross at the register port in shift. The functional
+# paths into those D pins are timed as in func, with the same bounds, since
+# the clocks keep no phase to each other at the tester either.
+# Every path between the two clocks starts at one of these registers. Each
+# gets a one-cycle bound on its wire and no hold check, because the far side
+# samples it only after a synchronized level has settled.
+set request_level [get_cells -hierarchical *.req_level_q*]
+set held_access [get_cells -hierarchical {*.hold_we_q* *.hold_addr_q* *.hold_wdata_q*}]
+set acknowledge_level [get_cells -hierarchical *.ack_level_q*]
+set read_data [get_cells -hierarchical *.core_rdata_q*]
+
+# The request level goes through the two-stage synchronizer in clk.
+set_max_delay 1000 -ignore_clock_latency -from $request_level -to [get_clocks clk]
+set_false_path -hold -from $request_level -to [get_clocks clk]
+# Address, write enable and write data are held stable while the request level is up.
+set_max_delay 1000 -ignore_clock_latency -from $held_access -to [get_clocks clk]
+set_false_path -hold -from $held_access -to [get_clocks clk]
+# The acknowledge level goes through the two-stage synchronizer in cfg_clk.
+set_max_delay 1000 -ignore_clock_latency -from $acknowledge_level -to [get_clocks cfg_clk]
+set_false_path -hold -from $acknowledge_level -to [get_clocks cfg_clk]
+# Read data is loaded before the acknowledge level rises and held until the next access.
+set_max_delay 1000 -ignore_clock_latency -from $read_data -to [get_clocks cfg_clk]
+set_false_path -hold -from $read_data -to [get_clocks cfg_clk]

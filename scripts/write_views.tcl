@@ -5,16 +5,17 @@
 
 set results build/flow/results/asap7/bdof_satd/base
 set corner $::env(VIEW_CORNER)
-set out $::env(VIEW_DIR)
+set view_dir $::env(VIEW_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [dict get {slow SS fast FF} $corner]
-file mkdir $out
+file mkdir $view_dir
 
-# Libraries of the corner, LVT, RVT and SLVT, and the SRAM's only view
+# Libraries of the corner, LVT, RVT and SLVT, of the releases that the
+# platform names, and the SRAM's only view
 set libs {}
-foreach group {AO INVBUF OA SEQ SIMPLE} {
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
       utl::error FLW 931 "expected one $group $vt $process library, found [llength $found]"
     }
@@ -37,19 +38,19 @@ source flow/bdof_satd_func.sdc
 
 # write_timing_model adds the source latency, which the block does not have
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name bdof_satd_$corner $out/bdof_satd_$corner.lib
-report_checks -path_delay max -format end -group_path_count 5 > $out/bdof_satd_$corner.timing.rpt
-report_checks -path_delay min -format end -group_path_count 5 >> $out/bdof_satd_$corner.timing.rpt
+write_timing_model -library_name bdof_satd_$corner $view_dir/bdof_satd_$corner.lib
+report_checks -path_delay max -format end -group_path_count 5 > $view_dir/bdof_satd_$corner.timing.rpt
+report_checks -path_delay min -format end -group_path_count 5 >> $view_dir/bdof_satd_$corner.timing.rpt
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/bdof_satd.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/bdof_satd.lef
 
   # Displacement report of the sliced registers on the final layout. A miss
   # is reported here and judged by scripts/check_final.tcl.
   set ::slice_step report
-  set ::slice_report $out/slice_place.rpt
+  set ::slice_report $view_dir/slice_place.rpt
   if {[catch {source flow/scripts/slice_place.tcl} message]} {
     puts "write_views: $message"
   }
 }
-puts "write_views: $corner model in $out/bdof_satd_$corner.lib"
+puts "write_views: $corner model in $view_dir/bdof_satd_$corner.lib"

@@ -63,7 +63,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     lappend flops $object
     set step [reorder_next [[$object findITerm QN] getNet]]
   }
-  set tail $step
 
   # units: a synchronizer first stage stays glued to the flop after it
   set units {}
@@ -80,6 +79,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set box [$inst getBBox]
     lappend units [list [$leaf getName] $leaf_x $leaf_y [$box xMin] [$box yMin] $members]
   }
+
+  # The last flop stays last, because its output reaches scan_out through
+  # buffers that can also drive functional logic.
+  set last_unit [lindex $units end]
+  set units [lrange $units 0 end-1]
 
   # leaves along serpentine bands
   set leaves [dict create]
@@ -120,6 +124,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set left [lreplace $left $best $best]
     }
   }
+  lappend ordered {*}[lindex $last_unit 5]
   if { [llength $ordered] != [llength $flops] } {
     utl::error FLW 9222 "scan_reorder: chain $chain lost flops"
   }
@@ -128,14 +133,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   foreach inst $flops {
     [$inst findITerm SI] disconnect
   }
+
+  # A scan input that reaches the first flop with no buffer gets one at the
+  # port, so that every switching port has a buffer.
+  if { [llength [$head_net getBTerms]] > 0 } {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    lassign [$in_port getFirstPinLocation] found port_x port_y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr { min(max($port_x, [$core xMin]), [$core xMax] - 2000) }] \
+      [expr { min(max($port_y, [$core yMin]), [$core yMax] - 2000) }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $head_net
+    set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $head_net
+  }
+
   set net $head_net
   foreach inst $ordered {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  lassign [lindex $tail 0] kind object old_net
-  $object disconnect
-  $object connect $net
 
   set index 0
   set before 0
