@@ -44,12 +44,12 @@ are entered at the end of the table. The covering test or run is named for each.
    - One feed point a bump reads about 3.4% of static drop at 2 W/mm2.
    - serious
    - Each bump is a 16 um pad with several feed points on the straps under it; M7 carries straps.
-   - signoff ``ir`` with the bump sources (not yet run)
+   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (did not run on route3, whose final netlist failed the workload; listed open)
  * - DR7
    - A hand-built trunk leaves gated branches unbalanced (84 ps on ASAP7).
    - serious
    - Gates per lane, placed with their registers; the tree is built from the port with clock wires estimated on M5; a hand trunk only if 350 ps is missed.
-   - the project's skew and insertion script at every corner (not yet run)
+   - ``scripts/check_clock_tree.sh`` on route3's extracted layout: 374.9 ps and 95.9 ps at SS, 100.7 ps of skew at FF, all set by one 31 um leaf of input registers (listed open; run record of route3)
  * - DR8
    - 830 ps of logic leaves no room for skew and clock derate between far regions.
    - minor
@@ -74,7 +74,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - No locked goal on insertion delay and skew.
    - not adopted
    - The command's figures leave out SRAM clock pins, so the project's own script measures them.
-   - the project's skew and insertion script (not yet run)
+   - ``scripts/check_clock_tree.sh``, which counts the six SRAM clock pins (298 to 324 ps at SS on route3)
  * - DR13
    - Candidates fully accepted but held back by a stopped cost stream are scored with a mode written after they were accepted.
    - serious
@@ -94,4 +94,4 @@ are entered at the end of the table. The covering test or run is named for each.
    - The tree builder's latency pass padded the register tree by ten buffers to match its estimate of the gated branches, which gave 330 to 460 ps of insertion and 128 ps of skew at SS.
    - serious
    - SLVT clock buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um; the SRAM clock pins stay on the builder's tree for gates and macros, which balanced them better than the nearest register leaf did.
-   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.tcl`` at every corner and mode
+   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (route3: misses set by one leaf, listed open)

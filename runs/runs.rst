@@ -14,6 +14,8 @@ place1   placement   +95.1      0         -10.3       488 (trial)      not run  
 route1   clock tree  failed     failed    -59.9       not run          not run     not saved   route2
 route2   detailed    +12.0      0         met         0                16,411      62,913      route2
          routing
+route3   GDS,        +11.7      0         -15.1       0                0           60,598      route3
+         sign-off
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -21,4 +23,7 @@ repair at placement, and after it from the clock tree on. route1 stopped in
 hold repair after the tree (RSZ-0060) with 10,999 hold buffers inserted and
 wrote no database. route2's figures are from global
 routing, and its DRC count is the router's markers after its first iteration,
-where it was stopped.
+where it was stopped. route3's slack is sign-off's on the extracted layout,
+its DRC count the router's final markers (the kit's deck found none either),
+and its hold figure the worst in func; in shift it was -212 ps before the
+crossing bounds were added to the shift constraints.
