@@ -94,9 +94,9 @@ The project's own checks, each seen to fail once on a bad input:
 
 | check | target | seen to fail on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation and places, chains, layers | a run of the earlier floorplan (macro places), and four cells in a keep-out on a scratch tree |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation and places, chains, layers | a scratch tree whose clock buffers were not yet legalized (four macro keep-outs with cells inside) |
 | `scripts/check_placed.tcl` | legal cells and macros, every supply pin on a net | 8,740 unconnected repair buffers of run place0 |
 | `scripts/check_clock_tree.sh` | insertion delay at most 350 ps, skew at most 80 ps, SRAM pins included, every corner and mode | a lowered limit, a disconnected SRAM clock pin, a missing or truncated database; and route3 itself |
 | `scripts/check_final.tcl` | SLVT share, layers, pins, slice displacement, utilization at placement | a scratch database with one fault for each item |
 | `tb/fourstate/run.sh` | no control output unknown after reset, four-state, on a netlist | `--mutate reset` and `--mutate gate`; and the synthesized netlist before the power-up fix |
-| `scripts/check_scan_shift.sh` | a pattern flushed through every chain | as recorded for run place1 |
+| `scripts/check_scan_shift.sh` | a pattern flushed through every chain | a scratch copy of route3's final database with one flop of chain 3 bypassed (`SCAN FAIL`, 808 of 1,614 bits wrong) |
