@@ -23,9 +23,10 @@ run (runs/route3_placed.png) shows the sliced registers by stage.
 The block is **not signed off**. Run route3 was routed to GDS with no router
 marker and went through the full `signoff` run and `make signoff`; its
 verdict was FAIL, mostly because the scan chain reorder broke one register's
-logic. That fault is fixed in the flow, and the runs that show it are the
-next work (run record of route3). The RTL is frozen (specification, RTL
-freeze).
+logic. Run route4 carries the fix: the command proves its netlist (at global
+route) equal to the synthesized one and the bench passes on it, but its
+detailed routing did not finish in this session (run records of route3 and
+route4). The RTL is frozen (specification, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +40,7 @@ freeze).
 | insertion delay, skew | 350 ps, 80 ps at every corner | 374.9 ps and 95.9 ps at SS, 278.6 and 100.7 ps at FF, set by one leaf | route3 |
 | clock pin slew at TT | 60 ps | 219 ps on 8 pins of that leaf | route3 |
 | routing, DRC, LVS | clean | no marker, drc and lvs pass | route3 |
-| equivalence, gate simulation | pass | fail, from the chain reorder (fixed) | route3 |
+| equivalence, gate simulation | pass | fail on route3 from the chain reorder; pass on route4's global-route netlist | route3, route4 |
 | IR drop, power | 3% per rail | not measured: the workload failed on the faulty netlist | route3 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30, 17 of 20 | CI |
 
@@ -47,8 +48,8 @@ signoff/pending lists every miss that stands, with its figure.
 
 ## Open items
 
-- Rerun the flow with the fixed chain reorder and the shift constraints, and
-  repeat `make signoff`.
+- Finish route4 (or a clean `make signoff`) with the fixed chain reorder and
+  the shift constraints, and judge it in full.
 - The clock leaf `clknet_leaf_56_u_row_fetch.in_gclk` spans 40 um of input
   registers; it sets the insertion delay, the skew, the port skew, the clock
   pin slew and the hold miss at `row_data[683]`. A leaf repair after the
@@ -85,7 +86,7 @@ if any other tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of `.ci/run` (about 30 minutes on 8 threads): model tests, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of `.ci/run`: model tests, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make place`, `make finish` | the flow under build/flow/, to placement or to the final database and GDS |
 | `make views` | the hand-off views in build/views/ (integration notes, Views) |
 | `make signoff` | the flow to GDS, the views, the full `signoff` run and the project's own checks; it fails if any of them fails |
