@@ -30,6 +30,6 @@ gatesim    9 of 9 runs fail on the final netlist                every run passes
 structure  two constant outputs not listed                      passes, the two listed
 =========  ===================================================  ===================================
 
-Detailed routing of route4 had reached its second iteration (17,880 markers
-after the first) when the session's time for runs ran out, so route4 has no
+Detailed routing of route4 had left 17,880 markers after its first iteration
+and 2,206 after its second when the session's time for runs ran out, so route4 has no
 final database, and none of the layout, timing, power or IR checks ran on it.

@@ -16,7 +16,7 @@ route2   detailed    +12.0      0         met         0                16,411   
          routing
 route3   GDS,        +11.7      0         -15.1       0                0           60,598      route3
          sign-off
-route4   detailed    +1.2       0         met         0                17,880      61,063      route4
+route4   detailed    +1.2       0         met         0                2,206       61,063      route4
          routing
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ================
 
@@ -30,4 +30,4 @@ its DRC count the router's final markers (the kit's deck found none either),
 and its hold figure the worst in func; in shift it was -212 ps before the
 crossing bounds were added to the shift constraints. route4's slack is the
 flow's estimate at global route, and its DRC count the router's markers after
-its first iteration, where the run ended.
+its second iteration, where the run ended.
