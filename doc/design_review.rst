@@ -93,5 +93,5 @@ are entered at the end of the table. The covering test or run is named for each.
  * - DR16
    - The tree builder's latency pass padded the register tree by ten buffers to match its estimate of the gated branches, which gave 330 to 460 ps of insertion and 128 ps of skew at SS.
    - serious
-   - SLVT clock buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um; the SRAM clock pins stay on the builder's tree for gates and macros, which balanced them better than the nearest register leaf did.
-   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (route3: misses set by one leaf, listed open)
+   - SLVT clock buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um; the SRAM clock pins stay on the builder's tree for gates and macros, which balanced them better than the nearest register leaf did. Registers that the clustering left more than 30 um from their leaf move to the nearest leaf of the same gate after the tree.
+   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (route3: misses set by one leaf; route5 with the leaves gathered, run record of route5)

@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER  = M7
 export SCAN_SWAP_TCL   = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_REORDER_TCL = $(FLOW_DIR)/scripts/scan_reorder.tcl
+export CLOCK_LEAVES_TCL = $(FLOW_DIR)/scripts/clock_leaves.tcl
 export SLICE_PLACE_TCL = $(FLOW_DIR)/scripts/slice_place.tcl
 export SCAN_CHAINS     = 8
 
@@ -88,6 +89,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Repair
+# Extracted slews came out up to 28% over the estimate's on long nets into
+# clock gate enables (route3: 22 pins over the 320 ps limit at SS, worst 408
+# ps, 28% over), so repair_design aims 30% under the limit at placement and
+# global route.
+export SLEW_MARGIN = 30
 # A little extra hold slack covers the 4 to 6 ps that flat timing loses
 # against the flow's own estimate.
 export HOLD_SLACK_MARGIN = 10

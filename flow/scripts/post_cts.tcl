@@ -1,3 +1,7 @@
+# Registers that the tree builder left far from their leaf move to a nearer
+# leaf of the same clock, before the chains are ordered by leaf
+source $::env(CLOCK_LEAVES_TCL)
+
 # Scan chains follow the clock leaves, which leaves fewer hops for hold repair
 source $::env(SCAN_REORDER_TCL)
 
