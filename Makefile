@@ -46,14 +46,23 @@ route:
 finish:
 	$(ORFS) finish
 
+# ECO round on the routed database: the sign-off command extracts it, and
+# scripts/eco.sh repairs hold and slew with that extraction, routes the
+# touched nets and writes the eco variant, which is the final database.
+BASE = build/flow/results/asap7/bdof_satd/base
+RESULTS = build/flow/results/asap7/bdof_satd/eco
+.PHONY: eco
+eco: finish
+	signoff run signoff/bdof_satd.toml -D variant=base --only parasitics --out build/signoff/extract -j $(NUM_CORES)
+	NUM_CORES=$(NUM_CORES) scripts/eco.sh build/flow build/signoff/extract/parasitics/SS.spef
+
 # Hand-off views: GDS, abstract LEF, timing models by corner, netlist, SPEF, SDC
 VIEWS = build/views
-RESULTS = build/flow/results/asap7/bdof_satd/base
 .PHONY: views
-views: finish
+views: eco
 	rm -rf $(VIEWS)
-	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_slow.log 2>&1
-	VIEW_CORNER=fast VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_fast.log 2>&1
+	VIEW_RESULTS=$(RESULTS) VIEW_CORNER=slow VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_slow.log 2>&1
+	VIEW_RESULTS=$(RESULTS) VIEW_CORNER=fast VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_fast.log 2>&1
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bdof_satd.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/bdof_satd.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bdof_satd.spef
@@ -67,13 +76,13 @@ CHECKS = build/checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: finish
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	CHECK_LOGS=$(CHECKS) scripts/check_clock_tree.sh || status=1; \
-	CHECK_LOGS=$(CHECKS) openroad -exit -no_splash scripts/check_final.tcl || status=1; \
-	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(RESULTS)/1_2_yosys.v || status=1; \
+	CHECK_LOGS=$(CHECKS) CLOCK_TREE_ODB=$(RESULTS)/6_final.odb scripts/check_clock_tree.sh || status=1; \
+	CHECK_LOGS=$(CHECKS) FINAL_ODB=$(RESULTS)/6_final.odb PLACED_ODB=$(BASE)/3_place.odb openroad -exit -no_splash scripts/check_final.tcl || status=1; \
+	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(BASE)/1_2_yosys.v || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_final $(RESULTS)/6_final.v || status=1; \
 	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(CHECKS)/scan_shift || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \

@@ -9,7 +9,8 @@ description, and the floorplan and clocking in the specification.
 Views
 -----
 
-``make views`` builds every view from a clean checkout into build/views/.
+``make views`` builds every view from a clean checkout into build/views/,
+from the final database after the ECO round (the flow's ``eco`` variant).
 
 =========================  ===================================================
 file                       content

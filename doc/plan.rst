@@ -443,9 +443,16 @@ ungated registers on another, and its latency pass then pads the shorter
 branches. The buffers are SLVT (``BUFx16f``, ``BUFx12f``, ``BUFx6f``), in
 clusters of at most 12 sinks within 30 um and with a buffer every 60 um,
 because LVT buffers and the default clusters gave slow slews on the upper
-levels. After the tree the constraints are read again, so that the port
-budgets count from the built tree, and the scan chains are put in order by
-clock leaf before hold repair. The project's own script measures insertion
+levels. The builder's sink clustering can leave a few registers on a leaf
+whose other sinks lie far away (in route4 two input registers sat 147 um
+from the rest of their leaf, and that leaf alone set the block's insertion
+delay, skew and clock-pin slew). After the tree, every register more than
+30 um from the median of its leaf moves to the nearest leaf of the same gate
+or port, and the buffers of the changed leaves move to the middle of their
+sinks (``flow/scripts/clock_leaves.tcl``, 57 registers in route5). Then the
+constraints are read again, so that the port budgets count from the built
+tree, and the scan chains are put in order by clock leaf before hold
+repair. The project's own script measures insertion
 delay (at most 350 ps) and skew (at most 80 ps, SRAM clock pins included) at
 both corners in both modes.
 
@@ -466,6 +473,21 @@ path take another 100 ps, which leaves about 730 ps. An SRAM read takes 240
 ps with the 10% derate of its typical-only view, so read data goes straight
 into a register at the macro and again into a distribution register for each
 half of the width.
+
+ECO round
+---------
+
+The flow's last repair works on the global router's estimate, and the
+extracted layout comes out a little different: in route3 22 signal pins
+ended over the 320 ps slew limit at SS, and 17 hold endpoints short by up to
+15 ps at FF. The final database is therefore the result of one ECO round on
+the routed one (``make eco``). The sign-off command extracts the routed
+database, and ``scripts/eco.sh`` reads that SPEF for both corners, repairs
+slew with a 5% margin and hold with a 5 ps margin, and places only the new
+and resized cells. The nets whose pins changed lose their wires and are
+routed again, and the flow's final report and GDS steps then write the
+``eco`` variant. The sign-off configuration reads that variant, and
+``-D variant=base`` judges the database before the round.
 
 Verification
 ------------

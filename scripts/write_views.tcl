@@ -3,7 +3,7 @@
 # One corner a session, because with both loaded the fast model takes the
 # slow corner's clock-to-output delays.
 
-set results build/flow/results/asap7/bdof_satd/base
+set results [expr {[info exists ::env(VIEW_RESULTS)] ? $::env(VIEW_RESULTS) : "build/flow/results/asap7/bdof_satd/eco"}]
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -3,14 +3,16 @@ include = ["signoff/bdof_satd.limits.toml", "signoff/bdof_satd.bumps.toml"]
 design = "design.json"
 patience = 4
 
-# The flow's work folder; -D flow=FOLDER judges another run
+# The flow's work folder and variant; the final database is the ECO
+# round's. -D flow=FOLDER or -D variant=base judges another.
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/bdof_satd/base/1_2_yosys.v"
-odb = "$flow/results/asap7/bdof_satd/base/6_final.odb"
-gds = "$flow/results/asap7/bdof_satd/base/6_final.gds"
+odb = "$flow/results/asap7/bdof_satd/$variant/6_final.odb"
+gds = "$flow/results/asap7/bdof_satd/$variant/6_final.gds"
 
 # The kit ships only an empty stub of this macro
 [[macro]]

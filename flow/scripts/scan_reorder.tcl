@@ -5,6 +5,8 @@
 # serpentine bands, and inside a leaf the flops follow a nearest-neighbour
 # path.
 
+source [file join [file dirname [info script]] port_buffer.tcl]
+
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 
@@ -137,12 +139,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   # A scan input that reaches the first flop with no buffer gets one at the
   # port, so that every switching port has a buffer.
   if { [llength [$head_net getBTerms]] > 0 } {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
-    lassign [$in_port getFirstPinLocation] found port_x port_y
-    set core [$block getCoreArea]
-    $buffer setLocation [expr { min(max($port_x, [$core xMin]), [$core xMax] - 2000) }] \
-      [expr { min(max($port_y, [$core yMin]), [$core yMax] - 2000) }]
-    $buffer setPlacementStatus PLACED
+    set buffer [place_port_buffer $block $in_port "scan_in_buffer_$chain"]
     [$buffer findITerm A] connect $head_net
     set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$buffer findITerm Y] connect $head_net
