@@ -51,8 +51,12 @@ finish:
 # touched nets and writes the eco variant, which is the final database.
 BASE = build/flow/results/asap7/bdof_satd/base
 RESULTS = build/flow/results/asap7/bdof_satd/eco
+# It runs again only when the routed database is newer than its result.
 .PHONY: eco
 eco: finish
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(BASE)/6_final.odb
 	signoff run signoff/bdof_satd.toml -D variant=base --only parasitics --out build/signoff/extract -j $(NUM_CORES)
 	NUM_CORES=$(NUM_CORES) scripts/eco.sh build/flow build/signoff/extract/parasitics/SS.spef
 
