@@ -75,12 +75,16 @@ foreach bterm [$block getBTerms] {
     continue
   }
   regexp {\[([0-9]+)\]} [$bterm getName] match chain
+  # The port keeps its net, whose name the netlist writer gives to the port
+  # bit, and the driver and the logic move to a new net ahead of the buffer.
   set buffer [place_port_buffer $block $bterm "scan_out_buffer_$chain"]
-  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set logic_net [odb::dbNet_create $block "scan_out_logic_$chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  [$buffer findITerm A] connect $logic_net
+  [$buffer findITerm Y] connect $net
   puts "eco: [$bterm getName] buffered, its net has $loads logic loads"
 }
 global_connect
