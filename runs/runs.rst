@@ -18,6 +18,8 @@ route3   GDS,        +11.7      0         -15.1       0                0        
          sign-off
 route4   detailed    +1.2       0         met         0                2,206       61,063      route4
          routing
+route5   GDS, ECO,   +9.2       0         +1.0        0                0           61,388      route5
+         sign-off
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -30,4 +32,5 @@ its DRC count the router's final markers (the kit's deck found none either),
 and its hold figure the worst in func; in shift it was -212 ps before the
 crossing bounds were added to the shift constraints. route4's slack is the
 flow's estimate at global route, and its DRC count the router's markers after
-its second iteration, where the run ended.
+its second iteration, where the run ended. route5's figures are sign-off's
+on the extracted layout after its ECO round, in both modes.

@@ -11,55 +11,56 @@ The result equals a decoder's reconstruction wherever no prediction sample of
 the candidate was saturated to the 14-bit range; the specification
 (section Input samples) gives the limit.
 
-![routed layout](runs/route3_layout.png)
+![routed layout](runs/route5_layout.png)
 
-Routed layout of run route3 (signal layers M2 to M7): window macros at the
-north centre, the gradient-row and original macros in columns on the west
-and east edges, and the lanes between them. The placed picture of the same
-run (runs/route3_placed.png) shows the sliced registers by stage.
+Routed layout of run route5 after its ECO round (signal layers M2 to M7):
+window macros at the north centre, the gradient-row and original macros in
+columns on the west and east edges, and the lanes between them. The placed
+picture of run route3 (runs/route3_placed.png) shows the sliced registers by
+stage.
 
 ## Status
 
-The block is **not signed off**. Run route3 was routed to GDS with no router
-marker and went through the full `signoff` run and `make signoff`; its
-verdict was FAIL, mostly because the scan chain reorder broke one register's
-logic. Run route4 carries the fix: the command proves its netlist (at global
-route) equal to the synthesized one and the bench passes on it, but its
-detailed routing did not finish in this session (run records of route3 and
-route4). The RTL is frozen (specification, RTL freeze).
+The block is **not signed off**. Run route5 was routed to GDS with no router
+marker, repaired by one ECO round on the routed database, and judged by the
+full `signoff` run and the project's own checks (run record of route5). The
+command's verdict is SIGNOFF OPEN: 25 checks pass, and the three that fail
+are listed in signoff/pending (the `rtl` comparison, the mutant count and a
+port buffer at `scan_out[7]`). runs/route5_signoff.txt holds the excerpt. The RTL is frozen (specification, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +11.7 ps worst slack, extracted | route3 |
-| hold at FF | 8 ps uncertainty | -15.1 ps at one input register in func; -212 ps at 146 crossing endpoints in shift (constraint added since) | route3 |
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +9.2 ps worst slack, extracted | route5 |
+| hold | 8 ps uncertainty at FF | +1.0 ps worst slack at FF, both modes | route5 |
 | throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | bench, `test=workload` |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.8% at placement | route3 |
-| cells | about 48,000 placed | 48,306 synthesized; 60,598 at the end, of which 8,943 are hold buffers | route3 |
-| SLVT share | at most 35% | 8.8% | route3 |
-| bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | route3 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | 374.9 ps and 95.9 ps at SS, 278.6 and 100.7 ps at FF, set by one leaf | route3 |
-| clock pin slew at TT | 60 ps | 219 ps on 8 pins of that leaf | route3 |
-| routing, DRC, LVS | clean | no marker, drc and lvs pass | route3 |
-| equivalence, gate simulation | pass | fail on route3 from the chain reorder; pass on route4's global-route netlist | route3, route4 |
-| IR drop, power | 3% per rail | not measured: the workload failed on the faulty netlist | route3 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30, 17 of 20 | CI |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.96% at placement | route5 |
+| cells | about 48,000 placed | 48,306 synthesized; 61,388 at the end | route5 |
+| SLVT share | at most 35% | 8.7% | route5 |
+| bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | route5 |
+| insertion delay, skew | 350 ps, 80 ps at every corner | 344.4 ps and 76.5 ps at SS, 247.7 and 67.3 ps at FF | route5 |
+| clock pin slew at TT | 60 ps | 42.9 ps | route5 |
+| routing, DRC, LVS | clean | no marker, drc and lvs pass | route5 |
+| equivalence, gate simulation | pass | pass | route5 |
+| power, IR drop | 3% per rail | 78.8 mW on the workload; 1.9% (13.2 mV) static drop | route5 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30, 17 of 20 | route5 |
 
 signoff/pending lists every miss that stands, with its figure.
 
 ## Open items
 
-- Finish route4 (or a clean `make signoff`) with the fixed chain reorder and
-  the shift constraints, and judge it in full.
-- The clock leaf `clknet_leaf_56_u_row_fetch.in_gclk` spans 40 um of input
-  registers; it sets the insertion delay, the skew, the port skew, the clock
-  pin slew and the hold miss at `row_data[683]`. A leaf repair after the
-  post-tree legalization, or an ECO on the routed database, is the next step.
-- 22 signal pins are over the 320 ps slew limit at SS after extraction (worst
-  408 ps on two clock gate enables).
-- Mutants: 25 of 30 caught against 26; the five survivors change no output
-  (signoff/pending).
-- The `rtl` check's 309 differing registers follow the netlist fault and must
-  be read again on a correct netlist.
+- The `rtl` check leaves 144 registers unmatched and finds 308 registers and
+  `cost_data[22:23]` different, while `equiv` proves the final
+  netlist equal to the synthesized one. The arrays that Yosys infers as
+  memories reach the netlist named as wide words, so the check pairs the
+  wrong registers; synthesis is to keep one name per array element.
+- `scan_out[7]` meets a logic net with no port buffer. The ECO round now adds
+  one, which was checked on the written netlist but not yet on a routed run.
+- Mutants: 25 of 30 caught against 26. The five survivors changed no output
+  in any input sequence tried (signoff/pending gives the reasons).
+- The insertion delay at SS has 5.6 ps to spare and the skew 3.5 ps.
+- route5's stages from resize on ran at 12 threads from route4's global
+  placement; a clean `make signoff` runs every stage at 8 threads and has
+  not yet been run on this flow.
 
 ## Layout of the repository
 
@@ -88,8 +89,9 @@ if any other tool is missing.
 |---|---|
 | `make ci` | the test command of `.ci/run`: model tests, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make place`, `make finish` | the flow under build/flow/, to placement or to the final database and GDS |
+| `make eco` | the ECO round on the routed database (specification, ECO round); its `eco` variant is the final database |
 | `make views` | the hand-off views in build/views/ (integration notes, Views) |
-| `make signoff` | the flow to GDS, the views, the full `signoff` run and the project's own checks; it fails if any of them fails |
+| `make signoff` | the flow to GDS, the ECO round, the views, the full `signoff` run and the project's own checks; it fails if any of them fails |
 
 The project's own checks, each seen to fail once on a bad input:
 
