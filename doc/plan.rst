@@ -482,9 +482,10 @@ extracted layout comes out a little different: in route3 22 signal pins
 ended over the 320 ps slew limit at SS, and 17 hold endpoints short by up to
 15 ps at FF. The final database is therefore the result of one ECO round on
 the routed one (``make eco``). The sign-off command extracts the routed
-database, and ``scripts/eco.sh`` reads that SPEF for both corners, repairs
-slew with a 5% margin and hold with a 5 ps margin, and places only the new
-and resized cells. The nets whose pins changed lose their wires and are
+database, and ``scripts/eco.sh`` reads that SPEF for both corners, puts a
+buffer at each scan output whose net also feeds logic, repairs slew with a
+5% margin and hold with a 5 ps margin, and places only the new and resized
+cells. The nets whose pins changed lose their wires and are
 routed again, and the flow's final report and GDS steps then write the
 ``eco`` variant. The sign-off configuration reads that variant, and
 ``-D variant=base`` judges the database before the round.
