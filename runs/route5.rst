@@ -5,7 +5,9 @@ route5 starts from route4's global placement (``3_3_place_gp.odb``, the same
 as a clean build's) and runs resize, detailed placement, the tree, routing
 and finish with the flow files of commit 66223a5: the clock leaves are
 gathered after the tree, and ``repair_design`` aims 30% under the slew limit.
-The stages from resize on ran at 12 threads. An ECO round then repaired the
+The stages from resize on ran at 12 threads. A clean clone of commit
+5be2cfb ran ``make ci`` at 8 threads (25 minutes, every step passed) and
+wrote a ``3_place.odb`` with the same SHA-1 as route5's. An ECO round then repaired the
 routed database with the sign-off command's extraction (``scripts/eco.sh``),
 and the sign-off command and the project's own checks ran on the result.
 
