@@ -2,8 +2,8 @@
 # Run through the flow's Makefile (make run RUN_SCRIPT=... FLOW_VARIANT=eco)
 # from scripts/eco.sh, which names the routed database (ECO_SOURCE), its
 # constraints (ECO_SDC) and the sign-off SPEF (ECO_SPEF). Only new and
-# resized cells move, only the nets whose pins changed are routed again, and
-# the result is written as the eco variant's 6_1_fill.odb for the flow's own
+# resized cells move, every signal net is routed again from its global
+# route guide, clock nets keep their wires, and the result is written as the eco variant's 6_1_fill.odb for the flow's own
 # final report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -119,7 +119,16 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "eco: [llength $moved] new or resized instances"
 
-# Wires of the nets whose pins changed are taken up
+# Wires of the nets whose pins changed are counted, and every signal wire is
+# taken up while the global route's guides stay. On route6's database the
+# router, left to route only the changed nets and those beside new cells,
+# stopped three times in its third pass with DRT-1231 at a scan enable pin
+# that no change had touched (u_row_fetch.in_row_q[240]/SE); a full detailed
+# route from the kept guides is the flow's known remedy. No new cell of a
+# trial repair on that database lay within 11 um of the pin, so the stop did
+# not come from a neighbour taking its access. Clock nets keep
+# their wires, so the tree's extracted figures stay those of the routed run.
+set changed 0
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -127,47 +136,18 @@ foreach net [$block getNets] {
     continue
   }
   if { ![info exists net_before($name)] || $net_before($name) != [net_signature $net] } {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    incr changed
   }
-}
-
-# A new cell can take the pin access of its unchanged neighbours in the row,
-# and the router then stops on a net that was not touched (DRT-1231). The
-# signal nets of every cell that abuts a new or resized one are routed again
-# too. Clock nets keep their wires.
-set halo [expr { [$block getDbUnitsPerMicron] / 2 }]
-set neighbour_nets [dict create]
-foreach name $moved {
-  set box [[$block findInst $name] getBBox]
-  foreach inst [$block getInsts] {
-    if { [lsearch -exact $moved [$inst getName]] >= 0 } {
-      continue
-    }
-    set other [$inst getBBox]
-    if { [$other xMax] < [$box xMin] - $halo || [$other xMin] > [$box xMax] + $halo
-         || [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" } {
-        dict set neighbour_nets [$net getName] $net
-      }
-    }
+  if { [$net getSigType] == "CLOCK" } {
+    continue
   }
-}
-dict for {name net} $neighbour_nets {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again, [dict size $neighbour_nets] of them beside new or resized cells"
+puts "eco: $changed nets changed, $rerouted signal nets to route again from their guides"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing, antennas and fill as in the flow
