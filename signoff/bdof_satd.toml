@@ -8,6 +8,9 @@ patience = 4
 [vars]
 flow = "build/flow"
 variant = "eco"
+# The modes' constraints; make signoff also judges the hand-off views' ones
+func_sdc = "flow/bdof_satd_func.sdc"
+shift_sdc = "flow/bdof_satd_shift.sdc"
 
 [files]
 synth = "$flow/results/asap7/bdof_satd/base/1_2_yosys.v"
@@ -21,11 +24,11 @@ model = ["rtl/fakeram7_64x256_model.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["flow/bdof_satd_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/bdof_satd_shift.sdc"]
+sdc = ["$shift_sdc"]
 
 # Scan is stitched after placement; functional mode holds its enable low
 [[inserted]]
