@@ -63,37 +63,64 @@ $(RESULTS)/6_final.odb: $(BASE)/6_final.odb
 	signoff run signoff/bdof_satd.toml -D variant=base --only parasitics --out build/signoff/extract -j $(NUM_CORES)
 	NUM_CORES=$(NUM_CORES) scripts/eco.sh build/flow build/signoff/extract/parasitics/SS.spef
 
-# Hand-off views: GDS, abstract LEF, timing models by corner, netlist, SPEF, SDC
+# Hand-off views of the final database: GDS, abstract LEF, netlist with the
+# scan chains and their order, the sign-off extraction, the two modes'
+# constraints written by the tool, and a timing model for each mode at SS,
+# TT and FF, each written in a session of its own
 VIEWS = build/views
+CHECKS = build/checks
+VIEW_SPEF = build/signoff/views_extract/parasitics/SS.spef
 .PHONY: views
 views: eco
-	rm -rf $(VIEWS)
-	VIEW_RESULTS=$(RESULTS) VIEW_CORNER=slow VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_slow.log 2>&1
-	VIEW_RESULTS=$(RESULTS) VIEW_CORNER=fast VIEW_DIR=$(VIEWS) openroad -exit -no_splash scripts/write_views.tcl > build/views_fast.log 2>&1
+	rm -rf $(VIEWS) build/views_logs
+	signoff run signoff/bdof_satd.toml --only parasitics --out build/signoff/views_extract -j $(NUM_CORES)
+	scripts/write_views.sh $(RESULTS) $(VIEW_SPEF) $(VIEWS) build/views_logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bdof_satd.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/bdof_satd.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/bdof_satd.spef
-	cp flow/bdof_satd_func.sdc flow/bdof_satd_shift.sdc $(VIEWS)/
+	cp $(VIEW_SPEF) $(VIEWS)/bdof_satd.spef
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/bdof_satd_scan_chains.txt
 	cp flow/scripts/slice_place.tcl $(VIEWS)/
+	cd $(VIEWS) && { echo "# bdof_satd views of commit $$(git rev-parse --short HEAD), SHA-256"; \
+	  sha256sum $$(ls | grep -v '^SHA256SUMS$$'); } > SHA256SUMS
 
-# Sign-off: the command's full run, then the project's own checks for the
-# targets that it does not measure. Every step runs, and the target fails if
+# Layout picture of the final database, cells coloured by unit
+.PHONY: picture
+picture: eco
+	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_BOXES=build/layout_boxes.txt openroad -exit -no_splash scripts/layout_dump.tcl > build/layout_dump.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/layout_boxes.txt -rd out=build/layout.png
+
+# Interface timing of the views' models against flat timing of the final
+# database at the block's ports, each mode at SS, TT and FF
+.PHONY: interface
+interface: views
+	scripts/check_interface.sh $(RESULTS) $(VIEW_SPEF) $(VIEWS) $(CHECKS)/interface
+
+# Sign-off: the views and their interface timing, the command's full run,
+# its timing checks on the hand-off constraints, then the project's own
+# checks for the targets that it does not measure. Every step runs, and the target fails if
 # any of them failed. The command exits 0 when its only misses are pending.
-CHECKS = build/checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: eco
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory interface || status=1; \
 	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	CHECK_LOGS=$(CHECKS) CLOCK_TREE_ODB=$(RESULTS)/6_final.odb scripts/check_clock_tree.sh || status=1; \
+	signoff run signoff/bdof_satd.toml --only sdc,constrained,slack -D func_sdc=$(VIEWS)/bdof_satd_func.sdc \
+	  -D shift_sdc=$(VIEWS)/bdof_satd_shift.sdc --out build/signoff/handoff_sdc -j $(NUM_CORES) || status=1; \
+	CHECK_LOGS=$(CHECKS) CLOCK_TREE_ODB=$(RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(VIEW_SPEF) scripts/check_clock_tree.sh || status=1; \
 	CHECK_LOGS=$(CHECKS) FINAL_ODB=$(RESULTS)/6_final.odb PLACED_ODB=$(BASE)/3_place.odb openroad -exit -no_splash scripts/check_final.tcl || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(BASE)/1_2_yosys.v || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_final $(RESULTS)/6_final.v || status=1; \
 	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(CHECKS)/scan_shift || status=1; \
+	$(MAKE) --no-print-directory picture || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
+
+# Release: the command's release bars on the result of make signoff
+.PHONY: release
+release:
+	signoff run signoff/bdof_satd.toml --release --out build/signoff/release -j $(NUM_CORES)
 
 # Function
 .PHONY: test-model unit-bench bench
