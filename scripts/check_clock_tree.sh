@@ -20,13 +20,17 @@ if [ -z "$slow" ] || [ -z "$fast" ]; then
   exit 1
 fi
 
+# The typical corner, which the flow does not load, takes the slow list's
+# libraries at TT
+typical=$(echo "$slow" | sed 's/_SS_/_TT_/g')
+
 failed=0
-for corner in slow fast; do
-  if [ $corner = slow ]; then
-    libs=$slow
-  else
-    libs=$fast
-  fi
+for corner in slow typical fast; do
+  case $corner in
+    slow) libs=$slow ;;
+    typical) libs=$typical ;;
+    fast) libs=$fast ;;
+  esac
   for mode in func shift; do
     log=$logs/clock_tree_${corner}_$mode.log
     CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_LIBS=$libs \
@@ -45,7 +49,7 @@ for corner in slow fast; do
 done
 
 if [ $failed -gt 0 ]; then
-  echo "check_clock_tree: FAIL, $failed of 4 corner and mode runs"
+  echo "check_clock_tree: FAIL, $failed of 6 corner and mode runs"
   exit 1
 fi
-echo "check_clock_tree: PASS, 4 corner and mode runs"
+echo "check_clock_tree: PASS, 6 corner and mode runs"
