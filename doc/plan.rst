@@ -568,20 +568,25 @@ ended over the 320 ps slew limit at SS, and 17 hold endpoints short by up to
 15 ps at FF. The final database is therefore the result of one ECO round on
 the routed one (``make eco``). The sign-off command extracts the routed
 database, and ``scripts/eco.sh`` reads that SPEF for both corners, repairs
-slew with a 5% margin and hold with a 5 ps margin, and places only the new
+slew with a 5% margin and hold with a 10 ps margin, and places only the new
 and resized cells. It also buffers any scan output whose net feeds logic,
 which the stitching step already prevents, so on a clean run it reports
-none. The nets whose pins changed lose their wires and are
-routed again, and the flow's final report and GDS steps then write the
-``eco`` variant. The sign-off configuration reads that variant, and
-``-D variant=base`` judges the database before the round.
+none. The flow's final report and GDS steps then write the ``eco`` variant.
+The sign-off configuration reads that variant, and ``-D variant=base``
+judges the database before the round.
 
-The round takes about an hour, although it reroutes only the changed nets
-(58 in route5). The detailed router keeps every other wire but still walks
-each region of the block in each of its passes, about 20 minutes a pass at
-12 threads, and its options offer no way to confine it to the regions that
-changed. Every stage, the round and the sign-off runs use the Makefile's one
-thread count (``NUM_CORES`` = 12), because the router's result depends on it.
+Every signal net is routed again from its global-route guide, while the
+clock nets keep their wires. Route6's rounds routed only the nets whose pins
+had changed and those of the cells beside new ones, and each stopped in the
+router's third pass with DRT-1231 (a pin without access point) at
+``u_row_fetch.in_row_q[240]/SE``, a scan enable pin that no change had
+touched and no new cell came within 11 um of. The router walks the whole
+block in each pass either way, about 20 minutes a pass at 12 threads, so a
+full detailed route from the guides costs little more. Since every signal
+wire is drawn anew, short paths move by a few ps, and the hold margin is 10
+ps rather than 5 (139 endpoints on route6's database, against 19). Every
+stage, the round and the sign-off runs use the Makefile's one thread count
+(``NUM_CORES`` = 12), because the router's result depends on it.
 
 Verification
 ------------
