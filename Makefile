@@ -95,9 +95,9 @@ picture: eco
 interface: views
 	scripts/check_interface.sh $(RESULTS) $(VIEW_SPEF) $(VIEWS) $(CHECKS)/interface
 
-# Sign-off: the views and their interface timing, the command's full run,
-# its timing checks on the hand-off constraints, then the project's own
-# checks for the targets that it does not measure. Every step runs, and the target fails if
+# Sign-off: the views and their interface timing, the command's full run
+# with its timing checks on the hand-off constraints beside it, then the
+# project's own checks for the targets that it does not measure. Every step runs, and the target fails if
 # any of them failed. The command exits 0 when its only misses are pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -105,9 +105,13 @@ SIGNOFF_ARGS ?=
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory interface || status=1; \
-	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p $(CHECKS); \
 	signoff run signoff/bdof_satd.toml --only sdc,constrained,slack -D func_sdc=$(VIEWS)/bdof_satd_func.sdc \
-	  -D shift_sdc=$(VIEWS)/bdof_satd_shift.sdc --out build/signoff/handoff_sdc -j $(NUM_CORES) || status=1; \
+	  -D shift_sdc=$(VIEWS)/bdof_satd_shift.sdc --out build/signoff/handoff_sdc -j 2 > $(CHECKS)/handoff_sdc.log 2>&1 & \
+	handoff=$$!; \
+	signoff run signoff/bdof_satd.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$handoff || status=1; \
+	cat $(CHECKS)/handoff_sdc.log; \
 	CHECK_LOGS=$(CHECKS) CLOCK_TREE_ODB=$(RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(VIEW_SPEF) scripts/check_clock_tree.sh || status=1; \
 	CHECK_LOGS=$(CHECKS) FINAL_ODB=$(RESULTS)/6_final.odb PLACED_ODB=$(BASE)/3_place.odb openroad -exit -no_splash scripts/check_final.tcl || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(BASE)/1_2_yosys.v || status=1; \
