@@ -37,26 +37,12 @@ if {![dict exists {ss SS tt TT ff FF} $corner]} {
 if {$mode ni {func shift}} {
   error "write_views: VIEW_MODE is func or shift, not $mode"
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $view_dir
 
-# Libraries of a corner, LVT, RVT and SLVT, of the releases that the
-# platform names, and the SRAM's only view
+# Cell libraries of a corner, and the SRAM's only view
+source [file join [file dirname [info script]] corner_libraries.tcl]
 proc libraries {corner} {
-  global lib_dir
-  set process [dict get {ss SS tt TT ff FF} $corner]
-  set libs {}
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    foreach vt {LVT RVT SLVT} {
-      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
-      if {[llength $found] != 1} {
-        error "write_views: expected one $group $vt $process library, found [llength $found]"
-      }
-      lappend libs {*}$found
-    }
-  }
-  lappend libs $lib_dir/fakeram7_64x256.lib
-  return $libs
+  return [list {*}[corner_libraries $corner] $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
 }
 
 if {$step eq "sdc"} {
