@@ -30,10 +30,10 @@ orfs() {
 rm -rf "$work/results/asap7/bdof_satd/eco" "$work/logs/asap7/bdof_satd/eco" \
   "$work/reports/asap7/bdof_satd/eco" "$work/objects/asap7/bdof_satd/eco"
 
-ECO_SOURCE=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_SPEF=$spef \
 # Hold is repaired to 10 ps: every signal net is routed again after the
 # repair, which moves short paths by a few ps, and the block's hold is read
 # again at the top with its neighbours' timing.
+ECO_SOURCE=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_SPEF=$spef \
 ECO_HOLD_MARGIN=${3:-10} ECO_SLEW_MARGIN=${4:-5} \
   orfs run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1
 orfs do-6_report do-gds || exit 1
