@@ -1,36 +1,54 @@
 Integration notes
 =================
 
-``bdof_satd`` is handed over as one flat hard block. This note gives what an
-integrator needs to place it, feed it and time it at the encoder-core level.
-Ports, registers and the behaviour at every port are in the interface
-description, and the floorplan and clocking in the specification.
+``bdof_satd`` is handed over as one flat hard block of 257.04 by 130.68 um
+with six SRAM macros inside, a core clock of 1.0 GHz and a register port on
+a 200 MHz clock. This note gives what an integrator needs to place it, feed
+it and time it at the encoder-core level. Ports, registers and the behaviour
+at every port are in the interface description, and the floorplan and
+clocking in the specification. Every figure below is from run route7
+(commit 79801fe, run record of route7) unless another run is named.
 
 Views
 -----
 
-``make views`` builds every view from a clean checkout into build/views/,
-from the final database after the ECO round (the flow's ``eco`` variant).
+``make views`` builds every view from the final database, the result of the
+ECO round (the flow's ``eco`` variant), into build/views/. ``SHA256SUMS``
+there names the commit and the checksum of each file.
 
-=========================  ===================================================
-file                       content
-=========================  ===================================================
-``bdof_satd.gds``          layout, cells as instances, fill cells in every row
-``bdof_satd.lef``          abstract, pins and obstructions up to M7
-``bdof_satd_slow.lib``     timing model at SS, 0.63 V, 100 C
-``bdof_satd_fast.lib``     timing model at FF
-``bdof_satd.v``            final netlist, scan chains stitched
-``bdof_satd.spef``         extracted parasitics of the final layout
-``bdof_satd_func.sdc``     constraints of the functional mode
-``bdof_satd_shift.sdc``    constraints of scan shift
-``slice_place.tcl``        the bit-slicing script
-``slice_place.rpt``        each sliced register's distance from its site
-=========================  ===================================================
+=============================  ===============================================  ====================================================
+file                           content                                          checked by
+=============================  ===============================================  ====================================================
+``bdof_satd.gds``              layout, cells as instances, fill in every row    sign-off ``drc`` and ``lvs`` on this GDS
+``bdof_satd.lef``              abstract, pins and obstructions up to M7         written by OpenROAD from the database, not compared
+``bdof_satd.v``                final netlist with the scan chains               sign-off ``equiv``, ``rtl``, ``gatesim``; scan shift
+``bdof_satd_scan_chains.txt``  order of the flops in each chain                 scan shift simulation
+``bdof_satd.spef``             sign-off's extraction of the final layout        the extraction that sign-off times
+``bdof_satd_func_ss.lib``      timing model, functional mode, SS 0.63 V 100 C   interface comparison
+``bdof_satd_func_tt.lib``      timing model, functional mode, TT 0.7 V 25 C     interface comparison
+``bdof_satd_func_ff.lib``      timing model, functional mode, FF 0.77 V 0 C     interface comparison
+``bdof_satd_shift_*.lib``      timing models of scan shift, same three corners  interface comparison
+``bdof_satd_func.sdc``         constraints of the functional mode               sign-off timing checks on this file
+``bdof_satd_shift.sdc``        constraints of scan shift                        sign-off timing checks on this file
+``slice_place.tcl``            the bit-slicing script                           the flow's own placement step runs it
+``slice_place.rpt``            each sliced register's distance from its site    the project's final-layout check
+=============================  ===============================================  ====================================================
 
-Each timing model is written in an OpenROAD session of its own corner, because
-with both corners loaded the fast model took the slow clock-to-output delays.
-The models leave out the port drivers of the constraints, which would
-otherwise be counted into every arc.
+The kit's extraction rules have one RC corner, and sign-off times every
+corner with that one extraction, so one SPEF serves SS, TT and FF. Each
+timing model is written in an OpenROAD session of its own corner and mode,
+because with several corners loaded a fast model takes the slow corner's
+clock-to-output delays. The models leave out the port drivers of the
+constraints, which would otherwise be counted into every arc, and the
+integrator's own drivers take their place.
+
+The two SDC files are written by OpenSTA from the flow's constraints after
+the tree, so they read no script of ours or of the sign-off tools. Each port
+budget counts from the clock arrival at one register clock pin near the
+mean arrival (``-reference_pin``), the way the flow's constraints state it.
+The timing exceptions lose their comments in that step; the reasons are in
+the flow's constraints. ``make signoff`` runs the command's ``sdc``,
+``constrained`` and ``slack`` checks on these two files as well.
 
 Outline and pins
 ----------------
@@ -55,33 +73,189 @@ Signal routing stays on M1 to M7. The block's supply mesh is on M8 and M9
 (1.6 um straps every 10.8 um, VDD and VSS alternating), and the chip joins it
 from above.
 
-Supply
-------
+Supply and power
+----------------
 
-The IR-drop figure of the sign-off run assumes that the chip feeds each rail
-from bumps at a 50 um pitch over the block, VDD at x = 25 + 50i um and VSS at
-x = 50 + 50i um, both at y = 25 + 50j um from the die's lower-left corner, each
-bump a 16 um pad that lands on the M9 straps under it. Each strap under a pad
-takes three feed points, at the pad's centre line and 6 um either side
-(signoff/bdof_satd.bumps.toml, written by scripts/bump_sources.tcl). A pad
-pitch or size other than this changes the figure. The power figure counts
-2.5 mW for each SRAM.
+The IR-drop figure assumes that the chip feeds each rail from bumps at a 50
+um pitch over the block, VDD at x = 25 + 50i um and VSS at x = 50 + 50i um,
+both at y = 25 + 50j um from the die's lower-left corner, each bump a 16 um
+pad that lands on the M9 straps under it. Each strap under a pad takes three
+feed points, at the pad's centre line and 6 um either side
+(signoff/bdof_satd.bumps.toml, written by scripts/bump_sources.tcl). With
+that feed the static drop is 1.9% (13.3 mV) at the workload's power. A pad
+pitch or size other than this changes the figure, and a drop in the chip's
+own grid adds to it.
+
+Power on the bench's workload at TT is 78.6 mW, of which sign-off puts 32.2
+mW in the six SRAMs and 16.2 mW in the clock tree. The SRAM figure rests on
+the specification's 2.5 mW for each macro and on the macro's typical-only
+Liberty view, so the power figure is an estimate.
 
 Clocks
 ------
 
 ``clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other
-and each enters on the east edge. The block has its own clock tree from the
-``clk`` pin. On the extracted layout of run route3 the tree reached the
-registers and SRAMs 279 to 375 ps after the pin at SS and 178 to 279 ps at
-FF, against the specification's 350 ps and 80 ps of skew, which one leaf
-misses (run record of route3). The neighbours that exchange the row and cost
-streams with the block are balanced to the same insertion delay. The port
-budgets (450 ps on the row stream, 500 ps on the cost stream and 2.0 ns on
-the register port, each way) count from the mean clock arrival at the
-block's registers, so the constraints and the timing models give them
-against the built tree. ``cfg_clk`` reaches its 122 registers in 63 to 66 ps
-at SS.
+and each enters on the east edge. The block has its own clock tree from each
+pin. On the extracted final layout the tree gives these arrivals at the
+registers and SRAM clock pins, without derates:
+
+=======  ======  ===========  ===========  ======  =========================
+clock    corner  latest (ps)  earliest     skew    mean arrival at the
+                              (ps)         (ps)    registers (ps)
+=======  ======  ===========  ===========  ======  =========================
+clk      SS      333.3        260.4        72.9    291.8
+clk      TT      272.0        201.8        70.2    230.3
+clk      FF      242.9        172.3        70.6    199.7
+cfg_clk  SS      66.8         63.8         3.0     62.1
+cfg_clk  TT      51.9         48.8         3.2     48.0
+cfg_clk  FF      44.2         40.8         3.4     40.7
+=======  ======  ===========  ===========  ======  =========================
+
+The six SRAM clock pins fall inside the register spread (275.7 to 288.2 ps at
+SS). The specification's limits are 350 ps of insertion delay and 80 ps of
+skew on ``clk`` at every corner (``scripts/check_clock_tree.sh``, both
+modes). The sign-off command reads the same mean arrivals and 32.1 ps of
+slew at the clock pins at TT.
+
+The neighbours that exchange the row and cost streams with the block should
+be balanced to the same insertion delay as the block's mean arrival at the
+same corner. The port budgets count from that mean arrival.
+
+Port budgets
+------------
+
+Each budget is the time left outside the block, counted from the clock
+arrival at a register clock pin near the mean arrival of the block's
+registers. An integrator who times the block from the Liberty models with an
+ideal clock at the ``clk`` pin therefore adds the mean arrival to an input
+budget and subtracts it from an output budget.
+
+======================================  =========  ================  =====================
+ports                                   clock      budget each way   in scan shift
+======================================  =========  ================  =====================
+``row_*``                               clk        450 ps            4.0 ns
+``cost_*``                              clk        500 ps            4.0 ns
+``csr_*``                               cfg_clk    2.0 ns            4.0 ns
+``rst_n``, ``scan_en``, ``scan_*`` 0-6  clk        500 ps            4.0 ns
+``cfg_rst_n``, ``scan_*`` 7             cfg_clk    500 ps            4.0 ns
+======================================  =========  ================  =====================
+
+Inputs are driven by a ``BUFx4`` and outputs load 10 fF in both modes. The
+raw resets are bounded at 1.0 ns with no hold check, since each goes only
+into its own synchronizer.
+
+Interface timing
+----------------
+
+``make interface`` (part of ``make signoff``) times each Liberty model in a
+small wrapper, a netlist that ties every model pin to a top port of its name,
+with the block's port constraints of that mode: clocks and uncertainties,
+``BUFx4`` drivers, 10 fF loads, case analysis and the port delays. It then
+compares each port's worst setup and hold slack with flat timing of the
+final database, with the sign-off extraction, at the same corner
+(``scripts/check_interface.sh``). Flat timing reads the flow's constraints,
+whose port delays count from a register clock pin near the mean arrival.
+OpenSTA takes that pin's late arrival for a max delay and its early arrival
+for a min delay, so the wrapper's input delays are the budget plus that
+latency and its output delays the budget minus it. The wrapper keeps the
+clocks propagated, since with ideal clocks OpenSTA takes the model's internal
+clock delay off every arc.
+
+The tolerance is 41 ps at every port and check. It is the largest sum of the
+sources of difference, each measured alone on route6 with the others turned
+off, at SS on an input's setup check:
+
+================================================  =========  ========  ==========  ===========
+source (ps)                                       input      input     output      output
+                                                  setup      hold      setup       hold
+================================================  =========  ========  ==========  ===========
+model arcs alone (no derates, no drivers)         0.0        0.0       3.3         24.1
+input slew and pin load seen through the model    6.4        5.7       0           0
+the clock port driver's load                      3.1        4.3       4.3         3.1
+5% derates, on delay arcs only                    30.7       26.4      0.3         1.3
+sum                                               40.2       36.4      7.9         28.5
+================================================  =========  ========  ==========  ===========
+
+The largest part comes from ``write_timing_model``, which writes nominal
+arcs. At the top a derate on the block's instance reaches its
+clock-to-output arcs but not its setup and hold arcs, so the models are
+optimistic at the inputs by up to about 5% of the internal clock and data
+delays (31 ps on an input's setup at SS). An integrator who times the block
+from the models should keep that margin at the inputs, or time the block
+flat with its netlist and SPEF. The model also keeps only the late
+clock-to-output delay, which makes an output's hold up to 24 ps optimistic.
+
+The comparison on run route7, worst slack in ps of each port group, and the
+largest difference (model minus flat):
+
+=====  ======  ==============  =====  ==========  ===========  ==========  ====================
+mode   corner  ports           check  flat (ps)   model (ps)   largest     at
+=====  ======  ==============  =====  ==========  ===========  ==========  ====================
+func   SS      row stream      setup  202.69      236.14       +33.49      ``row_data[5]``
+func   SS      row stream      hold   30.42       48.85        +22.29      ``row_valid``
+func   SS      cost stream     setup  53.59       87.04        +33.45      ``cost_ready``
+func   SS      cost stream     hold   87.36       107.92       +20.56      ``cost_ready``
+func   SS      register port   setup  2674.06     2679.15      +8.07       ``csr_wdata[15]``
+func   SS      register port   hold   43.71       50.56        +14.11      ``csr_ack``
+func   SS      scan            setup  56.06       56.06        +29.44      ``scan_in[1]``
+func   SS      scan            hold   42.73       49.78        +25.10      ``scan_out[5]``
+func   TT      row stream      setup  316.94      343.40       +26.71      ``row_data[5]``
+func   TT      row stream      hold   22.49       36.00        +16.65      ``row_ready``
+func   TT      cost stream     setup  173.52      201.52       +28.00      ``cost_ready``
+func   TT      cost stream     hold   50.59       62.36        +15.25      ``cost_valid``
+func   TT      register port   setup  2729.17     2732.51      +5.73       ``csr_wdata[15]``
+func   TT      register port   hold   24.76       29.53        +9.48       ``csr_ack``
+func   TT      scan            setup  176.50      174.08       +25.47      ``scan_in[0]``
+func   TT      scan            hold   22.78       27.66        +20.71      ``scan_out[5]``
+func   FF      row stream      setup  377.37      399.21       +22.24      ``row_data[36]``
+func   FF      row stream      hold   14.69       21.59        +14.38      ``row_ready``
+func   FF      cost stream     setup  239.73      263.33       +23.60      ``cost_ready``
+func   FF      cost stream     hold   27.57       35.90        +13.54      ``cost_valid``
+func   FF      register port   setup  2760.98     2763.25      +4.46       ``csr_wdata[15]``
+func   FF      register port   hold   11.15       14.56        +7.42       ``csr_ack``
+func   FF      scan            setup  246.23      243.79       +22.05      ``scan_in[0]``
+func   FF      scan            hold   13.29       16.77        +17.54      ``scan_out[6]``
+shift  SS      row stream      setup  5717.72     5744.15      +26.43      ``row_valid``
+shift  SS      row stream      hold   102.61      124.90       +22.29      ``row_valid``
+shift  SS      cost stream     setup  5537.55     5571.00      +33.45      ``cost_ready``
+shift  SS      cost stream     hold   98.69       113.55       +20.56      ``cost_ready``
+shift  SS      register port   setup  5674.06     5679.15      +8.07       ``csr_wdata[15]``
+shift  SS      register port   hold   43.71       50.56        +14.11      ``csr_ack``
+shift  SS      scan            setup  5624.97     5628.27      +7.76       ``scan_in[7]``
+shift  SS      scan            hold   42.73       49.78        +17.44      ``scan_out[2]``
+shift  TT      row stream      setup  5797.70     5820.91      +23.21      ``row_valid``
+shift  TT      row stream      hold   53.98       67.17        +16.65      ``row_ready``
+shift  TT      cost stream     setup  5665.64     5693.64      +28.00      ``cost_ready``
+shift  TT      cost stream     hold   61.20       72.97        +15.24      ``cost_valid``
+shift  TT      register port   setup  5729.17     5732.51      +5.73       ``csr_wdata[15]``
+shift  TT      register port   hold   24.76       29.53        +9.48       ``csr_ack``
+shift  TT      scan            setup  5723.19     5721.71      +5.63       ``scan_in[7]``
+shift  TT      scan            hold   22.78       27.66        +16.32      ``scan_out[2]``
+shift  FF      row stream      setup  5841.60     5861.65      +20.05      ``row_valid``
+shift  FF      row stream      hold   23.73       33.34        +14.38      ``row_ready``
+shift  FF      cost stream     setup  5734.18     5757.79      +23.61      ``cost_ready``
+shift  FF      cost stream     hold   34.78       43.11        +13.53      ``cost_valid``
+shift  FF      register port   setup  5760.98     5763.25      +4.46       ``csr_wdata[15]``
+shift  FF      register port   hold   11.15       14.56        +7.42       ``csr_ack``
+shift  FF      scan            setup  5778.12     5777.75      +4.60       ``scan_in[7]``
+shift  FF      scan            hold   13.29       16.77        +14.26      ``scan_out[2]``
+=====  ======  ==============  =====  ==========  ===========  ==========  ====================
+
+The raw resets are bounded by ``set_max_delay 1000 -ignore_clock_latency``
+with no hold check. A timing model cannot carry that bound (it would take
+the clock latency off it), so the models have no arc from ``rst_n`` and
+``cfg_rst_n``. The integrator bounds each at 500 ps from its source to the
+block's pin, which leaves the block's own share. Flat timing of the final
+database gives that bound 139.8 ps of slack on ``rst_n`` and 381.9 ps on
+``cfg_rst_n`` at SS (219.1 and 412.5 ps at TT, 259.3 and 428.5 ps at FF).
+
+Models of an older layout make the check fail (826 port checks more than 41
+ps apart, up to 143 ps, and 36 timed on one side only), as do a missing or
+truncated model, a session that runs out of time and a port whose slack has
+no path behind it. The check cannot tell the models of the database before
+the ECO round from the final ones, since the round moved no port group's
+worst slack by more than 10 ps (route6's routed database, which is route7's
+before the round, against route7's final one).
 
 Resets and power-up
 -------------------
@@ -101,6 +275,29 @@ There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
 shift on ``clk`` (1,549 or 1,550 flops each) and chain 7 on ``cfg_clk`` (122
 flops), both at 100 MHz with ``scan_en`` high and both resets held high. The
 chains invert, because ASAP7's scan flop has only an inverted output. The
-order of each chain is in the flow's ``scan_chains.txt``, and the project's
+order of each chain is in ``bdof_satd_scan_chains.txt``, and the project's
 scan shift simulation flushes a pattern through every chain of the final
 database.
+
+Known limits
+------------
+
+* The result equals a decoder's only where no prediction sample of the
+  candidate was saturated to the 14-bit range (specification, Input
+  samples).
+* The SRAM has only a typical timing view. Sign-off gives paths through it
+  twice the cell derate and calls them estimates, and the power figure
+  counts each macro at its stated 2.5 mW.
+* The timing models carry no on-chip variation on their setup and hold
+  arcs, and an output's hold uses the late clock-to-output delay (Interface
+  timing). Flat timing with the netlist and SPEF has neither limit.
+* In scan shift OpenSTA reaches no register behind a clock gate, since the
+  gate cell has no rising arc with its test enable held at 1. Flat timing
+  and the shift models therefore leave most scan ports untimed in shift, and
+  the scan shift simulation of the final database stands in for them.
+* Hold at the ports is read with the neighbours balanced to the block's mean
+  clock arrival. A neighbour's clock that arrives later than that mean
+  takes the difference off the block's input hold.
+* The mutant count of sign-off stays at 25 of 30 against 26 (signoff/pending
+  gives each survivor's reason), and utilization after placement repair is
+  55.07% against the 54 +- 1% window of the specification.

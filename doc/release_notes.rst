@@ -1,0 +1,76 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``bdof_satd`` is the first hand-off of the block to the
+encoder-core integrator: the frozen RTL, its testbenches, the flow that
+builds the layout from it, the sign-off configuration and the scripts that
+write the hand-off views. The block is not signed off: sign-off gives SIGNOFF
+OPEN on the release build, with the mutant count as its only open check, and
+the release bars fail on that check alone. The release goes on from that
+build with every miss in signoff/pending.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+* RTL (rtl/), frozen since commit a1e4ee4, and the testbenches (tb/), the
+  reference model (model/) and its vectors (tests/cases/).
+* The flow (flow/): synthesis, scan, floorplan, power grid, placement, clock
+  tree, routing and the ECO round, with the constraints of both modes.
+* The sign-off configuration (signoff/) with the specification's limits and
+  the pending list of every miss that stands.
+* ``make views``, which writes the hand-off views of the final database
+  (integration notes, Views).
+* The specification, the interface description, the integration notes and
+  the design review (doc/), and the run records (runs/).
+
+The views are build results and are not committed. ``make views`` writes
+them from a clean checkout, and ``SHA256SUMS`` in build/views/ names the
+commit and each file's checksum.
+
+What was run
+~~~~~~~~~~~~
+
+Run route7 built the release in a clean clone at the Makefile's 12 threads
+(run record of route7), with ``make eco`` and then ``make signoff``:
+synthesis, the flow to GDS, the ECO round, the views, the interface comparison of the views'
+timing models, the full ``signoff`` run and its timing checks on the
+hand-off SDCs, and the project's own checks (clock tree, final layout,
+four-state simulation of both netlists, scan shift). ``make release`` then
+ran ``signoff run --release`` on the same build.
+
+=====================================  ==========================================================
+item                                   result on route7
+=====================================  ==========================================================
+``signoff run`` (``make signoff``)     SIGNOFF OPEN: 26 checks pass, ``mutants`` open (25 of 30)
+``signoff run --release``              SIGNOFF FAIL: 27 checks pass, ``mutants`` fails
+setup, hold                            +28.5 ps at SS, +8.2 ps at FF, both modes
+clock tree                             333.3 ps and 72.9 ps at SS, limits 350 and 80 ps
+power, IR drop                         78.6 mW on the workload (estimate), 1.9% static drop
+hand-off SDCs                          the command's ``sdc``, ``constrained`` and ``slack`` pass
+interface timing                       5,550 port checks within 41 ps, SS, TT and FF
+four-state, scan shift                 pass on both netlists; 8 chains flushed
+final layout check                     5 of 6: utilization at placement 55.07% (54 +- 1)
+=====================================  ==========================================================
+
+The run's routed database is bit for bit route6's, and the clone moved from
+commit ee01f58 to 79801fe between its routed stage and the ECO round, which
+changed no input of the flow's stages (run record of route7). The
+release commit adds to 79801fe only documents, run records, the recorded
+sign-off figures and the wording of a pending row.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No LVS deck exists for the kit. Sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device.
+* The DRC deck ran on 73 of the die's 364 windows, as sign-off draws them.
+* The abstract LEF is not compared with the layout by any check.
+* Timing through the SRAMs, their power and the IR drop rest on the macro's
+  typical-only view and stated power, and are estimates.
+* In scan shift, OpenSTA reaches no register behind a clock gate, so most
+  scan ports are untimed there in flat timing and in the models; the scan
+  shift simulation of the final database stands in for them.
+* The flow's own ``make lvs`` was not run.
