@@ -71,6 +71,10 @@ signoff/pending lists every miss that stands, with its figure.
   class to fix at its cause. The ECO round routes every signal net again (80
   minutes in route7), because its incremental route stopped on a pin without
   access point in route6.
+- Release 1.0 rests on route7, whose routed database was built at commit
+  ee01f58 and whose `make signoff` ran at 79801fe. One `make signoff` from a
+  clean checkout of the tagged release commit, which differs from 79801fe
+  only in documents and records, has not been run.
 
 ## Release
 
