@@ -443,6 +443,13 @@ and 9,337 um2 for the six macros, 17,260 um2 in all. Divided by 0.54 that is
 31,963 um2, a core of 252.72 by 126.36 um on the row and site grid, and with
 a margin of 2.16 um (eight rows) a die of 257.04 by 130.68 um.
 
+Utilization after placement repair must stay within one point of the 54% at
+the floorplan. Most of what repair adds is the buffer tree of ``scan_en``,
+which reaches about 11,000 SE pins of scan flops and clock gates. It is held
+in both modes, so only its slew counts, and repair gets no buffer larger
+than x8. With the whole list it built that tree from 594 BUFx16f and
+reached 55.07% (route7), and without the large sizes 54.75% (run place2).
+
 * The window macros ``u_win_l0`` and ``u_win_l1`` sit at the middle of the
   north edge, flush with it, with their pin edges facing each other across a
   30 um channel. L0 is mirrored, because the macro has every pin on its west

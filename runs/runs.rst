@@ -24,6 +24,8 @@ route6   GDS,        +20.8      0         +0.7        0                0        
          sign-off
 route7   GDS, ECO,   +28.5      0         +8.2        0                0           60,381      9,200         route7
          sign-off
+place2   global      met        0         met         0                not run     59,577      not recorded  place2
+         routing
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -44,4 +46,6 @@ routing. route7's are sign-off's on the final database after its ECO round
 (which routed every signal net again), in both modes. Area is the standard
 cell area of sign-off's placement figures, macros aside; place1's is the
 flow's own at placement, and runs without a sign-off run have none
-recorded.
+recorded. place2 is a scratch run from route7's global placement to global
+routing, whose repair found no setup endpoint failing and met hold with its
+10 ps margin; route7 counted 60,242 cells at the same stage.
