@@ -26,6 +26,9 @@ route7   GDS, ECO,   +28.5      0         +8.2        0                0        
          sign-off
 place2   global      met        0         met         0                not run     59,577      not recorded  place2
          routing
+cts1     clock tree  +12.1      0         +9.7        not run          not run     59,208      not recorded  cts2
+cts2     global      +1.5       0         met         0                not run     59,706      not recorded  cts2
+         routing
 =======  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -48,4 +51,7 @@ cell area of sign-off's placement figures, macros aside; place1's is the
 flow's own at placement, and runs without a sign-off run have none
 recorded. place2 is a scratch run from route7's global placement to global
 routing, whose repair found no setup endpoint failing and met hold with its
-10 ps margin; route7 counted 60,242 cells at the same stage.
+10 ps margin; route7 counted 60,242 cells at the same stage. cts1 and cts2
+are scratch runs from route7's placed database with a change to the clock
+tree; their slack after the tree is on estimated parasitics, one corner a
+session.
