@@ -95,6 +95,13 @@ picture: eco
 interface: views
 	scripts/check_interface.sh $(RESULTS) $(VIEW_SPEF) $(VIEWS) $(CHECKS)/interface
 
+# The abstract LEF against the final database, and the port lists of the views
+.PHONY: abstract
+abstract: views
+	mkdir -p $(CHECKS)
+	ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_VIEWS=$(VIEWS) ABSTRACT_REPORT=$(CHECKS)/check_abstract.rpt \
+	  openroad -threads 1 -exit -no_splash scripts/check_abstract.tcl
+
 # Sign-off: the views and their interface timing, the command's full run
 # with its timing checks on the hand-off constraints beside it, then the
 # project's own checks for the targets that it does not measure. Every step runs, and the target fails if
@@ -114,6 +121,8 @@ signoff: eco
 	cat $(CHECKS)/handoff_sdc.log; \
 	CHECK_LOGS=$(CHECKS) CLOCK_TREE_ODB=$(RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(VIEW_SPEF) scripts/check_clock_tree.sh || status=1; \
 	CHECK_LOGS=$(CHECKS) FINAL_ODB=$(RESULTS)/6_final.odb PLACED_ODB=$(BASE)/3_place.odb openroad -exit -no_splash scripts/check_final.tcl || status=1; \
+	ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_VIEWS=$(VIEWS) ABSTRACT_REPORT=$(CHECKS)/check_abstract.rpt \
+	  openroad -threads 1 -exit -no_splash scripts/check_abstract.tcl || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_synth $(BASE)/1_2_yosys.v || status=1; \
 	tb/fourstate/run.sh --work $(CHECKS)/fourstate_final $(RESULTS)/6_final.v || status=1; \
 	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(CHECKS)/scan_shift || status=1; \

@@ -20,7 +20,7 @@ there names the commit and the checksum of each file.
 file                           content                                          checked by
 =============================  ===============================================  ====================================================
 ``bdof_satd.gds``              layout, cells as instances, fill in every row    sign-off ``drc`` and ``lvs`` on this GDS
-``bdof_satd.lef``              abstract, pins and obstructions up to M7         written by OpenROAD from the database, not compared
+``bdof_satd.lef``              abstract, pins and obstructions up to M7         abstract check: outline, pins, obstructions
 ``bdof_satd.v``                final netlist with the scan chains               sign-off ``equiv``, ``rtl``, ``gatesim``; scan shift
 ``bdof_satd_scan_chains.txt``  order of the flops in each chain                 scan shift simulation
 ``bdof_satd.spef``             sign-off's extraction of the final layout        the extraction that sign-off times
@@ -41,6 +41,22 @@ because with several corners loaded a fast model takes the slow corner's
 clock-to-output delays. The models leave out the port drivers of the
 constraints, which would otherwise be counted into every arc, and the
 integrator's own drivers take their place.
+
+The models carry VDD and VSS as supply pins (``pg_pin``) with the corner's
+voltage map. ``write_timing_model`` lists them as plain inputs, and
+``scripts/write_views.tcl`` writes them again. Release 1.0's models still
+have the plain inputs (release notes, Known problems).
+
+The abstract check (``scripts/check_abstract.tcl``, run by ``make signoff``
+and ``make abstract``) reads the LEF into a database of its own and compares
+it with the final database. The macro's size must equal the die, each of the
+818 pins must have the shapes of its block terminal (signals on M4 to M7,
+supplies on M8 and M9), and every wire, via and special-net shape on M1 to
+M7 must lie inside its layer's obstruction or a pin of that layer. The port
+names and directions of the LEF, the netlist and the six models must agree.
+It fails on a pin moved by one track, a deleted pin, a missing layer
+obstruction, a wrong size and a model with a renamed pin, and it failed on
+route7's models for their supply pins.
 
 The two SDC files are written by OpenSTA from the flow's constraints after
 the tree, so they read no script of ours or of the sign-off tools. Each port

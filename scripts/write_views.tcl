@@ -157,6 +157,45 @@ if {$mode eq "func"} {
 set_clock_latency -source 0 [all_clocks]
 set model $view_dir/bdof_satd_${mode}_$corner.lib
 write_timing_model -library_name bdof_satd_${mode}_$corner $model
+
+# Supply pins
+# write_timing_model lists VDD and VSS as plain inputs, which the LEF has as
+# supply pins, so they are written again as pg_pin groups with a voltage map.
+set channel [open $model]
+set lines [split [read $channel] "\n"]
+close $channel
+set written {}
+set supplies {}
+set voltage ""
+set skip 0
+foreach line $lines {
+  if {$skip} {
+    if {[regexp {^\s*\}\s*$} $line]} {
+      set skip 0
+    } elseif {![regexp {^\s*(direction : input|capacitance : [0-9.]+);\s*$} $line]} {
+      error "write_views: unexpected line in the supply pin group of $model: $line"
+    }
+    continue
+  }
+  if {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{\s*$} $line -> indent supply]} {
+    set type [dict get {VDD primary_power VSS primary_ground} $supply]
+    lappend written "${indent}pg_pin(\"$supply\") \{" "${indent}  voltage_name : $supply;" \
+      "${indent}  pg_type : $type;" "${indent}\}"
+    lappend supplies $supply
+    set skip 1
+    continue
+  }
+  lappend written $line
+  if {[regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+);} $line -> indent voltage]} {
+    lappend written "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0.0);"
+  }
+}
+if {[lsort $supplies] ne {VDD VSS} || $voltage eq ""} {
+  error "write_views: $model has supply pins {$supplies} and nominal voltage '$voltage', wanted VDD, VSS and a voltage"
+}
+set channel [open $model w]
+puts -nonewline $channel [join $written "\n"]
+close $channel
 report_checks -path_delay max -format end -group_path_count 5 > $view_dir/bdof_satd_${mode}_$corner.timing.rpt
 report_checks -path_delay min -format end -group_path_count 5 >> $view_dir/bdof_satd_${mode}_$corner.timing.rpt
 

@@ -112,7 +112,8 @@ installs pytest and fails if any other tool is missing.
 | `make eco` | the ECO round on the routed database (specification, ECO round); its `eco` variant is the final database |
 | `make views` | the hand-off views in build/views/ (integration notes, Views) |
 | `make interface` | the views' timing models against flat timing at the ports (integration notes, Interface timing) |
-| `make signoff` | the flow to GDS, the ECO round, the views and their interface check, the full `signoff` run, its timing checks on the hand-off SDCs, the project's own checks and the layout picture; it fails if any of them fails |
+| `make abstract` | the abstract LEF against the final database, and the port lists of the views (integration notes, Views) |
+| `make signoff` | the flow to GDS, the ECO round, the views and their interface check, the full `signoff` run, its timing checks on the hand-off SDCs, the project's own checks (the abstract check among them) and the layout picture; it fails if any of them fails |
 | `make release` | `signoff run --release` on the result of `make signoff` |
 
 The project's own checks, each seen to fail once on a bad input:
@@ -123,6 +124,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `scripts/check_placed.tcl` | legal cells and macros, every supply pin on a net | 8,740 unconnected repair buffers of run place0 |
 | `scripts/check_clock_tree.sh` | insertion delay at most 350 ps, skew at most 80 ps, SRAM pins included, SS, TT and FF in both modes | a lowered limit, a disconnected SRAM clock pin, a missing or truncated database; and route3 itself |
 | `scripts/check_final.tcl` | SLVT share, layers, pins, slice displacement, utilization at placement | a scratch database with one fault for each item |
+| `scripts/check_abstract.tcl` | the abstract LEF's size, pin shapes and obstructions against the final database; the same port names and directions in the LEF, netlist and models | a pin moved by one track, a deleted pin, a layer without obstruction, a wrong size, a model with a renamed pin; and route7's models, whose supplies were plain inputs |
 | `scripts/check_interface.sh` | each hand-off timing model within 41 ps of flat timing at every port, both modes at SS, TT and FF | models of an older layout, a missing or truncated model, a session time-out, a port slack without a path |
 | `tb/fourstate/run.sh` | no control output unknown after reset, four-state, on a netlist | `--mutate reset` and `--mutate gate`; and the synthesized netlist before the power-up fix |
 | `tb/gates/run.sh` | every stage-group clock gate's edges against the specification's gating rule, each cycle of five bench runs on the RTL | scratch copies of the RTL with the solver hold one cycle longer, correction lane 5's test enable inverted, and the lane gate without its busy term |
