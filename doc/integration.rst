@@ -7,7 +7,9 @@ a 200 MHz clock. This note gives what an integrator needs to place it, feed
 it and time it at the encoder-core level. Ports, registers and the behaviour
 at every port are in the interface description, and the floorplan and
 clocking in the specification. Every figure below is from run route7
-(commit 79801fe, run record of route7) unless another run is named.
+(commit 79801fe, run record of route7) unless another run is named. Run
+release1, the clean build of release 1.0, wrote route7's final database bit
+for bit, and the same views apart from date stamps (run record of release1).
 
 Views
 -----

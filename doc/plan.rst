@@ -548,6 +548,16 @@ of setup slack, so the earlier clock costs nothing there. On route5's
 placement this took the count after the tree from 8,400 to 7,255, and route6
 put in 7,260 after the tree and 717 at global route (route5: 8,400 and 899).
 
+On route7's tree the input ports take 3,157 of the 7,260. Each budget's
+minimum input delay counts from the mean arrival, and even a register at the
+mean is about 35 ps short at FF, from the derate between the reference pin
+and the capture pin, the uncertainty and the flop's hold against about 12
+ps of port buffer and wire. The input registers write the row-stream macros
+with no logic between, so an earlier clock at the input registers moves the
+need to the macro write data. Moving their clock gate one level up the tree
+saved 6.2% of the hold buffers but left 1.5 ps of setup at global route and
+79.4 ps of estimated skew at FF, and was not kept (runs cts1 and cts2).
+
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
 from the macros, so the SRAMs became the latest sinks and hold repair ran

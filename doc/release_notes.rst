@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``bdof_satd`` is the first hand-off of the block to the
+Release 1.0 of ``bdof_satd`` (commit a2c9b0b, tag ``v1.0``) is the first hand-off of the block to the
 encoder-core integrator: the frozen RTL, its testbenches, the flow that
 builds the layout from it, the sign-off configuration and the scripts that
 write the hand-off views. The block is not signed off: sign-off gives SIGNOFF
@@ -33,16 +33,22 @@ commit and each file's checksum.
 What was run
 ~~~~~~~~~~~~
 
-Run route7 built the release in a clean clone at the Makefile's 12 threads
-(run record of route7), with ``make eco`` and then ``make signoff``:
-synthesis, the flow to GDS, the ECO round, the views, the interface comparison of the views'
-timing models, the full ``signoff`` run and its timing checks on the
-hand-off SDCs, and the project's own checks (clock tree, final layout,
-four-state simulation of both netlists, scan shift). ``make release`` then
-ran ``signoff run --release`` on the same build.
+Run release1 built the release from a clean checkout of the tagged commit
+at the Makefile's 12 threads (run record of release1): ``make signoff
+SIGNOFF_ARGS=--record`` ran synthesis, the flow to GDS, the ECO round, the
+views, the interface comparison of the views' timing models, the full
+``signoff`` run and its timing checks on the hand-off SDCs, and the
+project's own checks (clock tree, final layout, four-state simulation of
+both netlists, scan shift). ``make release`` ran ``signoff run --release``
+beside it, at 6 threads, once the final database was written.
+
+release1's final database is route7's bit for bit (the same SHA-1 of the
+ECO round's ``6_final.odb``), and its views equal route7's apart from the
+date stamps in the GDS, SPEF and SDC headers, so the figures of route7's
+run record are the release's.
 
 =====================================  ==========================================================
-item                                   result on route7
+item                                   result on release1
 =====================================  ==========================================================
 ``signoff run`` (``make signoff``)     SIGNOFF OPEN: 26 checks pass, ``mutants`` open (25 of 30)
 ``signoff run --release``              SIGNOFF FAIL: 27 checks pass, ``mutants`` fails
@@ -55,11 +61,17 @@ four-state, scan shift                 pass on both netlists; 8 chains flushed
 final layout check                     5 of 6: utilization at placement 55.07% (54 +- 1)
 =====================================  ==========================================================
 
-The run's routed database is bit for bit route6's, and the clone moved from
-commit ee01f58 to 79801fe between its routed stage and the ECO round, which
-changed no input of the flow's stages (run record of route7). The
-release commit adds to 79801fe only documents, run records, the recorded
-sign-off figures and the wording of a pending row.
+Known problems
+~~~~~~~~~~~~~~
+
+* The mutant count is 25 of 30 against 26. The five survivors change no
+  output (signoff/pending gives each one's reason).
+* Utilization at placement is 55.07% against the specification's 54 +- 1%.
+* The six timing models list VDD and VSS as plain input pins, while the LEF
+  has them as supply pins. Tools that match a model's pins with the LEF's
+  may report them. The abstract check, written after the release, found
+  this on release1's views (``check_abstract: 3 passed, 1 failed``), and
+  main writes the supplies as ``pg_pin`` groups.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -67,7 +79,10 @@ What was not run
 * No LVS deck exists for the kit. Sign-off traced the GDS's metal and vias to
   the cells' pins and extracted no device.
 * The DRC deck ran on 73 of the die's 364 windows, as sign-off draws them.
-* The abstract LEF is not compared with the layout by any check.
+* The release build ran no check of the abstract LEF. The abstract check
+  was written afterwards and run by hand on release1's views and database
+  (outline, pins and obstructions pass, the port lists fail on the supplies
+  as above).
 * Timing through the SRAMs, their power and the IR drop rest on the macro's
   typical-only view and stated power, and are estimates.
 * In scan shift, OpenSTA reaches no register behind a clock gate, so most

@@ -6,30 +6,32 @@ slow corner in ``func`` (setup) and the fast corner (hold), with ideal
 clocks before the clock tree. Overflow is from global routing, the real one
 or a trial on the placed database.
 
-=======  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
-run      stage       WNS (ps)   TNS (ps)  hold (ps)   overflow         DRC         cells       area (um2)    run record
-=======  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
-place0   placement   -56.3      -17,668   -9.5        not run          not run     51,205      not recorded  place0, place1
-place1   placement   +95.1      0         -10.3       488 (trial)      not run     50,894      8,015         place0, place1
-route1   clock tree  failed     failed    -59.9       not run          not run     not saved   not saved     route2
-route2   detailed    +12.0      0         met         0                16,411      62,913      not recorded  route2
-         routing
-route3   GDS,        +11.7      0         -15.1       0                0           60,598      9,131         route3
-         sign-off
-route4   detailed    +1.2       0         met         0                2,206       61,063      not recorded  route4
-         routing
-route5   GDS, ECO,   +9.2       0         +1.0        0                0           61,388      9,252         route5
-         sign-off
-route6   GDS,        +20.8      0         +0.7        0                0           60,242      9,190         route6
-         sign-off
-route7   GDS, ECO,   +28.5      0         +8.2        0                0           60,381      9,200         route7
-         sign-off
-place2   global      met        0         met         0                not run     59,577      not recorded  place2
-         routing
-cts1     clock tree  +12.1      0         +9.7        not run          not run     59,208      not recorded  cts2
-cts2     global      +1.5       0         met         0                not run     59,706      not recorded  cts2
-         routing
-=======  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
+========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
+run       stage       WNS (ps)   TNS (ps)  hold (ps)   overflow         DRC         cells       area (um2)    run record
+========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
+place0    placement   -56.3      -17,668   -9.5        not run          not run     51,205      not recorded  place0, place1
+place1    placement   +95.1      0         -10.3       488 (trial)      not run     50,894      8,015         place0, place1
+route1    clock tree  failed     failed    -59.9       not run          not run     not saved   not saved     route2
+route2    detailed    +12.0      0         met         0                16,411      62,913      not recorded  route2
+          routing
+route3    GDS,        +11.7      0         -15.1       0                0           60,598      9,131         route3
+          sign-off
+route4    detailed    +1.2       0         met         0                2,206       61,063      not recorded  route4
+          routing
+route5    GDS, ECO,   +9.2       0         +1.0        0                0           61,388      9,252         route5
+          sign-off
+route6    GDS,        +20.8      0         +0.7        0                0           60,242      9,190         route6
+          sign-off
+route7    GDS, ECO,   +28.5      0         +8.2        0                0           60,381      9,200         route7
+          sign-off
+release1  GDS, ECO,   +28.5      0         +8.2        0                0           60,381      9,200         release1
+          sign-off
+place2    global      met        0         met         0                not run     59,577      not recorded  place2
+          routing
+cts1      clock tree  +12.1      0         +9.7        not run          not run     59,208      not recorded  cts2
+cts2      global      +1.5       0         met         0                not run     59,706      not recorded  cts2
+          routing
+========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
 repair at placement, and after it from the clock tree on. route1 stopped in
@@ -46,7 +48,8 @@ on the extracted layout after its ECO round, in both modes. route6's figures are
 sign-off's on the routed database before its ECO round (``-D
 variant=base``), since the round's first attempt stopped in detailed
 routing. route7's are sign-off's on the final database after its ECO round
-(which routed every signal net again), in both modes. Area is the standard
+(which routed every signal net again), in both modes, and release1, the
+clean build of release 1.0, wrote the same final database bit for bit. Area is the standard
 cell area of sign-off's placement figures, macros aside; place1's is the
 flow's own at placement, and runs without a sign-off run have none
 recorded. place2 is a scratch run from route7's global placement to global

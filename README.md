@@ -14,40 +14,48 @@ the candidate was saturated to the 14-bit range; the specification
 
 ![final layout](runs/route7_layout.png)
 
-Final layout of run route7, cells coloured by unit: the window macros at the
-north centre, the gradient-row and original macros in columns on the west
-and east edges, and the lanes between them.
+Final layout of release 1.0 (runs route7 and release1, one database), cells
+coloured by unit: the window macros at the north centre, the gradient-row
+and original macros in columns on the west and east edges, and the lanes
+between them.
 
 ## Status
 
-The block is **not signed off**. The sign-off command's verdict on the final
-database is SIGNOFF OPEN: 26 checks pass, and the one open check is the
-mutant count (25 of 30 caught against 26), which stands in signoff/pending
-with the reasons of its five survivors. The figures come from run route7, a
-clean clone at 12 threads that built the routed database at commit ee01f58
-and ran `make signoff` from there at commit 79801fe, since no input of the
-flow's stages changed between the two (run record of route7). Its routed
-database is bit for bit route6's. Of the project's own checks, the clock
-tree, four-state, scan shift and interface checks pass, and the final layout
-check misses utilization at placement by 0.07 points (listed). Release 1.0
-goes on from this database with these misses listed.
+The block is **not signed off**. Release 1.0 is commit a2c9b0b (tag
+`v1.0`), and its figures come from run release1, one `make signoff` from a
+clean checkout of that commit with `make release` beside it (run record of
+release1). The sign-off command's verdict is SIGNOFF OPEN: 26 checks pass,
+and the one open check is the mutant count (25 of 30 caught against 26),
+which stands in signoff/pending with the reasons of its five survivors. The
+release bars fail on that check alone. release1's final database is route7's
+bit for bit, so route7's run record and figures hold for the release. Of
+the project's own checks, the clock tree, four-state, scan shift and
+interface checks pass, and the final layout check misses utilization at
+placement by 0.07 points (listed).
+
+Main has moved on from the release in three ways, none of them yet through
+a full run. Placement repair no longer uses buffers above x8, which takes
+utilization at placement to 54.75% (run place2, to global route). The
+timing models write VDD and VSS as supply pins. The new abstract check
+compares the LEF with the final database, and it fails on the release's
+models, whose supplies are plain inputs (release notes, Known problems).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`) | route7 |
-| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes | route7 |
-| throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | route7, bench `test=workload` |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss, listed) | route7 |
-| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2) | route7 |
-| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells) | route7 |
-| bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | route7 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF | route7 |
-| clock pin slew at TT | 60 ps | 32.1 ps | route7 |
-| routing, DRC, LVS | clean | no router marker, drc and lvs pass | route7 |
-| equivalence, RTL comparison, gate simulation | pass | pass | route7 |
-| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop | route7 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 | route7 |
-| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF | route7 |
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`) | release1 |
+| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes | release1 |
+| throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | release1, bench `test=workload` |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss, listed) | release1 |
+| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2) | release1 |
+| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells) | release1 |
+| bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | release1 |
+| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF | release1 |
+| clock pin slew at TT | 60 ps | 32.1 ps | release1 |
+| routing, DRC, LVS | clean | no router marker, drc and lvs pass | release1 |
+| equivalence, RTL comparison, gate simulation | pass | pass | release1 |
+| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop | release1 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 | release1 |
+| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF | release1 |
 
 signoff/pending lists every miss that stands, with its figure.
 
@@ -57,24 +65,29 @@ signoff/pending lists every miss that stands, with its figure.
   Three of them change only the clock edges of idle stage groups, and the gate
   bench (`tb/gates/run.sh`) catches those against the specification's gating
   rule, but the sign-off bench may not look inside the design, so they stay
-  survivors of the command's count. `signoff run --release` on route7 fails on
-  this check alone.
-- Utilization at placement is 55.07% against 54 +- 1 in the project's own
-  final check (54.08% at floorplan, which passes); the outline is fixed at
-  RTL freeze.
+  survivors of the command's count. `signoff run --release` on release1
+  fails on this check alone.
+- Utilization at placement is 55.07% in the release against 54 +- 1 in the
+  project's own final check (54.08% at floorplan, which passes). The cause
+  is the scan_en tree of 594 BUFx16f that placement repair built; main keeps
+  buffers above x8 out of that repair, and run place2 placed at 54.75% and
+  routed globally without overflow. No full run carries the change yet.
+- Hold buffers: 3,157 of the 7,260 put in after the tree serve the input
+  ports (runs cts1 and cts2). Most of that need is set by the port budgets,
+  the derate between the reference pin and the capture pin, and the flop's
+  hold, and an earlier input clock passes the rest to the macros' write
+  data. Moving the input registers' gate up the tree saved 6.2% of the hold
+  buffers but left 1.5 ps of setup at global route and 79.4 ps of estimated
+  skew at FF, so it was not kept.
 - The timing models are nominal on their setup and hold arcs, so the
   interface tolerance is 41 ps, and the check cannot tell the models of the
   database before the ECO round from the final ones (integration notes,
-  Interface timing). The abstract LEF is written by OpenROAD and compared
-  with nothing.
-- The input ports hold about 2,600 hold buffers on route5's tree, the next
-  class to fix at its cause. The ECO round routes every signal net again (80
-  minutes in route7), because its incremental route stopped on a pin without
-  access point in route6.
-- Release 1.0 rests on route7, whose routed database was built at commit
-  ee01f58 and whose `make signoff` ran at 79801fe. One `make signoff` from a
-  clean checkout of the tagged release commit, which differs from 79801fe
-  only in documents and records, has not been run.
+  Interface timing).
+- The release's six timing models list VDD and VSS as plain inputs. Main
+  writes them as supply pins, and its abstract check fails on the release's
+  models and passes on route7's database with the new ones.
+- The ECO round routes every signal net again (80 minutes), because its
+  incremental route stopped on a pin without access point in route6.
 
 ## Release
 
