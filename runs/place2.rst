@@ -45,6 +45,10 @@ after the tree fell by 663, in register, SRAM and scan paths, not at the
 input ports (3,094 there against route7's 3,063). We read that as the
 effect of a different legalization rather than of the change itself.
 
+A clean clone of main at commit 2d15499, running the CI's ``make ci`` from
+synthesis, placed the same database as place2 (the same SHA-1 of
+``3_place.odb``), so the change repeats from a clean build.
+
 Not run: detailed routing, the ECO round and sign-off. The change is in the
 flow after release 1.0, so the next clean run is the first to carry it
 through sign-off.
