@@ -89,3 +89,16 @@ What was not run
   scan ports are untimed there in flat timing and in the models; the scan
   shift simulation of the final database stands in for them.
 * The flow's own ``make lvs`` was not run.
+
+Since release 1.0
+-----------------
+
+Main at commit d7e0333 went through one clean build, run route8 (run
+record of route8). It fixes two of the known problems above: utilization
+at placement is 54.75%, and the models carry VDD and VSS as supply pins
+(the abstract check passes 4 of 4 on its views). Sign-off gives the same
+verdict as release 1.0, and the release bars fail on the mutant count
+alone. The project's clock tree check, however, fails on skew at every
+corner (89.1 ps at SS, 81.1 ps at TT and 80.4 ps at FF against 80 ps),
+where release 1.0 passes, so no new release was cut from it; signoff/pending
+gives the cause.

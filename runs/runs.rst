@@ -31,6 +31,8 @@ place2    global      met        0         met         0                not run 
 cts1      clock tree  +12.1      0         +9.7        not run          not run     59,208      not recorded  cts2
 cts2      global      +1.5       0         met         0                not run     59,706      not recorded  cts2
           routing
+route8    GDS, ECO,   +18.7      0         +7.1        0                0           59,790      9,060         route8
+          sign-off
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold

@@ -33,29 +33,34 @@ the project's own checks, the clock tree, four-state, scan shift and
 interface checks pass, and the final layout check misses utilization at
 placement by 0.07 points (listed).
 
-Main has moved on from the release in three ways, none of them yet through
-a full run. Placement repair no longer uses buffers above x8, which takes
-utilization at placement to 54.75% (run place2, to global route). The
-timing models write VDD and VSS as supply pins. The new abstract check
-compares the LEF with the final database, and it fails on the release's
-models, whose supplies are plain inputs (release notes, Known problems).
+Main's last full run is route8, one `make signoff` from a clean checkout of
+commit d7e0333 with `make release` beside it (run record of route8). It is
+the first to carry placement repair without buffers above x8 and the
+timing models with supply pins. Sign-off gives the same verdict as the
+release (SIGNOFF OPEN, 26 pass, mutants open; the release bars fail on
+mutants alone), utilization at placement is now 54.75% and the final
+layout check passes 6 of 6, and the new abstract check passes 4 of 4. The
+project's clock tree check, though, fails at every corner on skew (89.1 ps
+at SS, 81.1 ps at TT, 80.4 ps at FF against 80 ps), so route8 does not
+replace the release (Open items). The table gives release1's figures, and
+route8's where they differ:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`) | release1 |
-| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes | release1 |
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`); route8 +18.7 ps (`u_corr.row_close` to `u_corr.sgydi[16]`) | release1, route8 |
+| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes; route8 +7.1 ps | release1, route8 |
 | throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | release1, bench `test=workload` |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss, listed) | release1 |
-| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2) | release1 |
-| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells) | release1 |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss); route8 54.75% | release1, route8 |
+| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2); route8 59,790 (9,060 um2) | release1, route8 |
+| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells); route8 10.9% | release1, route8 |
 | bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | release1 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF | release1 |
-| clock pin slew at TT | 60 ps | 32.1 ps | release1 |
+| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF; route8 323.7 and 89.1 ps at SS, 264.6 and 81.1 at TT, 235.8 and 80.4 at FF (skew miss, listed) | release1, route8 |
+| clock pin slew at TT | 60 ps | 32.1 ps; route8 33.7 ps | release1, route8 |
 | routing, DRC, LVS | clean | no router marker, drc and lvs pass | release1 |
 | equivalence, RTL comparison, gate simulation | pass | pass | release1 |
-| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop | release1 |
+| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop; route8 78.5 mW, 1.9% | release1, route8 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 | release1 |
-| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF | release1 |
+| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF (route8 as well) | release1, route8 |
 
 signoff/pending lists every miss that stands, with its figure.
 
@@ -66,14 +71,25 @@ signoff/pending lists every miss that stands, with its figure.
   bench (`tb/gates/run.sh`) catches those against the specification's gating
   rule, but the sign-off bench may not look inside the design, so they stay
   survivors of the command's count. `signoff run --release` on release1
-  fails on this check alone.
+  and on route8 fails on this check alone.
+- Clock skew in main: route8 misses the specification's 80 ps at every
+  corner (89.1 ps at SS with the SRAM clock pins, 85.4 ps over the registers
+  alone; 81.1 ps at TT, 80.4 ps at FF), where route7 had 72.9 ps. The late
+  end is a level-2 net of the row-fetch distribution gate's subtree that
+  strings ten leaf buffers over about 45 um (43 ps of wire and 138 ps of
+  slew at the last leaf at SS); the early end is the gradient rows' write
+  registers and one SRAM clock pin that the tree stage moved earlier by its
+  placement estimate, 57 ps above where extraction puts it. The fix
+  belongs to the tree stage and needs a run from the tree on (run record of
+  route8, signoff/pending).
 - Utilization at placement is 55.07% in the release against 54 +- 1 in the
   project's own final check (54.08% at floorplan, which passes). The cause
-  is the scan_en tree of 594 BUFx16f that placement repair built; main keeps
-  buffers above x8 out of that repair, and run place2 placed at 54.75% and
-  routed globally without overflow. No full run carries the change yet.
-- Hold buffers: 3,157 of the 7,260 put in after the tree serve the input
-  ports (runs cts1 and cts2). Most of that need is set by the port budgets,
+  was the scan_en tree of 594 BUFx16f that placement repair built; main
+  keeps buffers above x8 out of that repair, and route8 placed at 54.75%
+  and passes the final layout check.
+- Hold buffers: route8 put in 6,597 after the tree (release 7,260), 707 at
+  global route and 213 in the ECO round. 3,157 of the release's 7,260
+  serve the input ports (runs cts1 and cts2). Most of that need is set by the port budgets,
   the derate between the reference pin and the capture pin, and the flop's
   hold, and an earlier input clock passes the rest to the macros' write
   data. Moving the input registers' gate up the tree saved 6.2% of the hold
@@ -85,9 +101,10 @@ signoff/pending lists every miss that stands, with its figure.
   Interface timing).
 - The release's six timing models list VDD and VSS as plain inputs. Main
   writes them as supply pins, and its abstract check fails on the release's
-  models and passes on route7's database with the new ones.
-- The ECO round routes every signal net again (80 minutes), because its
-  incremental route stopped on a pin without access point in route6.
+  models and passes on route8's views (4 of 4).
+- The ECO round routes every signal net again (80 minutes in route7, 81 in
+  route8), because its incremental route stopped on a pin without access
+  point in route6.
 
 ## Release
 
