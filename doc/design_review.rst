@@ -131,7 +131,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - The SDCs are written from a session with all three corners, and each budget is tightened by its reference pin's largest distance from the mean (0.5 ps on ``clk``).
    - the command's ``sdc``, ``constrained`` and ``slack`` checks on the hand-off SDCs of run route7 (each passes)
  * - DR24
-   - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
+   - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 43 to 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
    - serious
    - None yet. The tree stage is to split or re-centre a level-2 net whose loads spread beyond a leaf's span, and to judge the SRAM floor with a guard for the estimate's error; either needs a run from the tree on.
    - ``scripts/check_clock_tree.sh`` on run route8 (fails at all six corner and mode runs); signoff/pending

@@ -177,13 +177,23 @@ The early end is the gradient rows' write registers behind
 ``u_grad_rows.u_write_gate`` (238.3 ps, route7's earliest register too, at
 260.4 ps there), and the SRAM clock pin of ``u_row_fetch.u_win_l1`` at
 234.6 ps. The clock-tree stage had moved that pin from 326.2 to 291.5 ps by
-its placement estimate (floor 274.1 ps); extraction puts it 57 ps lower,
-where route7's six SRAM pins came out about 30 ps below their estimates
-(306.7 to 324.0 ps estimated, 275.7 to 288.2 ps extracted). The
-fix belongs to the tree stage and needs a run from the tree on: a level-2
-net whose loads spread over more than a leaf's span is split or its driver
-moved to their centre, and the SRAM floor is judged with a guard for the
-gap between estimate and extraction. Neither has been tried yet.
+its placement estimate (floor 274.1 ps), and the same check on the tree
+stage's saved database estimates it at 277.7 ps; extraction puts it 43 to
+57 ps lower, where route7's six SRAM pins came out about 30 ps below their
+estimates at the move (306.7 to 324.0 ps estimated, 275.7 to 288.2 ps
+extracted).
+
+On the tree stage's database, with clock wires estimated on M5 as the flow
+does, the check's measure reads 80.4 ps over the registers (265.3 to 345.7
+ps), with the latest sink elsewhere (``g_correct[5].u_correct.sample[5]``)
+and the six SRAM pins at 275.5 to 294.9 ps. The global-route database reads
+the same, since the check estimates from placement there too. The estimate
+therefore did not show this net, and a fix has to be judged on global-route
+or extracted parasitics. The fix belongs to the tree stage and needs a run
+from the tree on: a level-2 net whose loads spread over more than a leaf's
+span is split or its driver moved to their centre, and the SRAM floor is
+judged with a guard for the gap between estimate and extraction. Neither
+has been tried yet.
 
 Before and after
 ----------------

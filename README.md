@@ -79,7 +79,7 @@ signoff/pending lists every miss that stands, with its figure.
   strings ten leaf buffers over about 45 um (43 ps of wire and 138 ps of
   slew at the last leaf at SS); the early end is the gradient rows' write
   registers and one SRAM clock pin that the tree stage moved earlier by its
-  placement estimate, 57 ps above where extraction puts it. The fix
+  placement estimate, 43 to 57 ps above where extraction puts it. The fix
   belongs to the tree stage and needs a run from the tree on (run record of
   route8, signoff/pending).
 - Utilization at placement is 55.07% in the release against 54 +- 1 in the
