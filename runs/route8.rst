@@ -155,7 +155,10 @@ The clock tree check's own lines at SS::
 This is a new miss; route7 passed at 72.9 ps. A scratch session on the
 final database and the sign-off extraction at SS (same libraries and
 constraints as the check) gives 85.4 ps over the registers alone (238.3 to
-323.7 ps), so the SRAM pins are not the whole of it. The late end is the
+323.7 ps), so the SRAM pins are not the whole of it. The routed database before the
+ECO round, with its own sign-off extraction, reads the same (86.0 ps over
+the registers, 236.5 to 322.5 ps, SRAM pins from 234.0 ps), so the round,
+which keeps the clock wires, is not the cause. The late end is the
 row-fetch distribution registers below ``u_row_fetch.u_dist_gate``. Their
 leaf ``clkbuf_leaf_9_u_row_fetch.dist_gclk`` sits 5 um from its ten sinks,
 but the level-2 net in front of it,
