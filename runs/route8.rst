@@ -198,6 +198,33 @@ span is split or its driver moved to their centre, and the SRAM floor is
 judged with a guard for the gap between estimate and extraction. Neither
 has been tried yet.
 
+Scratch probe of a fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch OpenROAD session (probe1, not a flow stage; its script is not in
+the repository) read route8's tree
+stage database at SS with the functional constraints, routed it globally
+with the platform's layer settings (clock on M5 to M7) and timed it with
+global-route parasitics, once as built and once with the branch buffer
+``clkbuf_2_1__f_u_row_fetch.dist_gclk`` moved to the median of its loads,
+from (109.1, 79.1) to (72.6, 87.2) um, and legalized:
+
+=============================================  ===============  ===============
+figure at SS, global-route parasitics          as built         buffer moved
+=============================================  ===============  ===============
+``u_row_fetch.g_dist[0].l0_c_q[4]`` clock pin  337.3 ps         322.4 ps
+slew at the input of leaf 9                    110.0 ps         51.5 ps
+the 512 distribution registers (ps)            312.5 to 337.5   313.4 to 332.7
+register and SRAM clock pins (ps)              271.4 to 371.5   273.9 to 371.1
+=============================================  ===============  ===============
+
+The move takes about 15 ps off the late end of this subtree. The probe's
+estimate puts the block's latest sinks elsewhere (``u_csr`` counters at
+371 ps) and reads 100.1 ps of skew on the tree as built, where extraction
+of the routed layout gives 89.1 ps, so it ranks sinks differently from
+extraction and does not judge the whole tree. The move was not carried
+into the flow.
+
 Before and after
 ----------------
 
