@@ -91,6 +91,13 @@ export MIN_CLK_ROUTING_LAYER  = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export GATE_BALANCE_TCL       = $(FLOW_DIR)/scripts/gate_balance.tcl
+# hold_sram_clock.tcl keeps every SRAM clock pin this far above the earliest
+# register clock pin at the tree stage's estimate. In route8 extraction put
+# the SRAM pins 27 to 43 ps below their estimates and the registers 27 to 30
+# ps below theirs: the u_win_l1 pin came out 3.7 ps under the earliest
+# register and 89.1 ps from the latest sink (run record of route8).
+export HOLD_SRAM_GUARD_PS     = 15
 
 # Repair
 # Extracted slews came out up to 28% over the estimate's on long nets into

@@ -5,6 +5,9 @@ source $::env(CLOCK_LEAVES_TCL)
 # Scan chains follow the clock leaves, which leaves fewer hops for hold repair
 source $::env(SCAN_REORDER_TCL)
 
+# Clock gates whose registers lie well below the median get delay buffers
+source $::env(GATE_BALANCE_TCL)
+
 # The SRAMs ask for 50 ps of hold at every input, so their clock pins are
 # taken earlier on the delay chains that the tree builder gave them.
 source [file join [file dirname [info script]] hold_sram_clock.tcl]
