@@ -89,6 +89,94 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Slew on the extracted parasitics
+# repair_design below has no estimate on the routed database (EST-0027) and
+# did not act on a pin over the limit: in route9 the scan enable of the clock
+# gate clone_1_u_grad_rows.u_write_gate.u_icg, 130 um from the rest of its
+# net, read 221 ps at the placement estimate and 411 ps extracted at SS
+# (route8: 236 ps on the same net). Every input pin over its slew limit with
+# the extraction gets a buffer halfway between its net's driver and itself,
+# which takes over the loads of that net that lie nearer to it than to the
+# driver. With ::eco_slew_dry_run set to 1 the pins are listed and nothing
+# changes.
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      if { [lsearch -exact $pins $pin] < 0 } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+# Instance of a pin as the timing report prints it, with or without escapes
+proc eco_slew_inst { block name } {
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if { $inst != "NULL" } {
+      return $inst
+    }
+  }
+  utl::error FLW 9242 "eco: slew pin of $name names no instance"
+}
+set eco_slew_added 0
+foreach pin [eco_slew_pins] {
+  set slash [string last / $pin]
+  set inst [eco_slew_inst $block [string range $pin 0 [expr { $slash - 1 }]]]
+  set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+  set net [$iterm getNet]
+  if { [$net getSigType] == "CLOCK" || ![$iterm isInputSignal] } {
+    puts "eco: $pin is over its slew limit and is left to the report (clock net or output)"
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    puts "eco: $pin is over its slew limit on a net without a driving cell, left to the report"
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [$iterm getAvgXY] ok px py
+  set bx [expr { ($dx + $px) / 2 }]
+  set by [expr { ($dy + $py) / 2 }]
+  set far {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    lassign [$load getAvgXY] ok lx ly
+    if { abs($lx - $bx) + abs($ly - $by) < abs($lx - $dx) + abs($ly - $dy) } {
+      lappend far $load
+    }
+  }
+  if { [llength $far] == 0 } {
+    puts "eco: $pin is over its slew limit and lies at its driver, left to the report"
+    continue
+  }
+  puts [format "eco: %s over its slew limit, %d of the net's loads go to a buffer at (%.1f, %.1f) um" \
+    $pin [llength $far] [expr { $bx / 1000.0 }] [expr { $by / 1000.0 }]]
+  if { [info exists ::eco_slew_dry_run] && $::eco_slew_dry_run } {
+    continue
+  }
+  set name "eco_slew_[incr eco_slew_added]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_slew_buffer] $name]
+  set split [odb::dbNet_create $block "${name}_net"]
+  foreach load $far {
+    $load disconnect
+    $load connect $split
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+}
+puts "eco: $eco_slew_added buffers for pins over their slew limit"
+global_connect
+
 # Repair
 remove_fillers
 global_route -start_incremental
