@@ -44,12 +44,12 @@ are entered at the end of the table. The covering test or run is named for each.
    - One feed point a bump reads about 3.4% of static drop at 2 W/mm2.
    - serious
    - Each bump is a 16 um pad with several feed points on the straps under it; M7 carries straps.
-   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7 and route8: 1.9%, 13.3 mV)
+   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8 and route9: 1.9%, 13.3 mV)
  * - DR7
    - A hand-built trunk leaves gated branches unbalanced (84 ps on ASAP7).
    - serious
    - Gates per lane, placed with their registers; the tree is built from the port with clock wires estimated on M5; a hand trunk only if 350 ps is missed.
-   - ``scripts/check_clock_tree.sh`` on the extracted final layout of run route7 (333.3 ps and 72.9 ps at SS, 242.9 and 70.6 ps at FF); route3 had missed both limits through one 31 um leaf (run record of route3), and run route8 misses skew at every corner (DR24)
+   - ``scripts/check_clock_tree.sh`` on the extracted final layout of run route7 (333.3 ps and 72.9 ps at SS, 242.9 and 70.6 ps at FF); route3 had missed both limits through one 31 um leaf (run record of route3), run route8 missed skew at every corner, and run route9 passes at every corner (326.8 and 76.6 ps at SS, DR24)
  * - DR8
    - 830 ps of logic leaves no room for skew and clock derate between far regions.
    - minor
@@ -94,7 +94,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - The tree builder's latency pass padded the register tree by ten buffers to match its estimate of the gated branches, which gave 330 to 460 ps of insertion and 128 ps of skew at SS.
    - serious
    - SLVT clock buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um; the SRAM clock pins stay on the builder's tree for gates and macros, which balanced them better than the nearest register leaf did. Registers that the clustering left more than 30 um from their leaf move to the nearest leaf of the same gate after the tree.
-   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (run route7: passes at SS, TT and FF; run route8: fails on skew, DR24)
+   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (run route7: passes at SS, TT and FF; run route8: fails on skew; run route9: passes at every corner, DR24)
  * - DR17
    - Register arrays that Yosys infers as memories are widened and reach the netlist as wide words, and the always-zero cost bits 23:22 are removed, so the sign-off comparison of RTL and netlist pairs the wrong registers and finds ``cost_data[22:23]`` without a partner (route5: 308 registers differ, 144 unmatched).
    - serious
@@ -133,5 +133,10 @@ are entered at the end of the table. The covering test or run is named for each.
  * - DR24
    - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 43 to 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
    - serious
-   - None yet. The tree stage is to split or re-centre a level-2 net whose loads spread beyond a leaf's span, and to judge the SRAM floor with a guard for the estimate's error; either needs a run from the tree on.
-   - ``scripts/check_clock_tree.sh`` on run route8 (fails at all six corner and mode runs); signoff/pending
+   - The early end was the cause that the tree stage can see: the write gate's 320 registers hung without the delay buffers its clone had. Every clock gate whose earliest register lies more than 25 ps below the median at the estimate gets a delay buffer ahead of its clock pin (``flow/scripts/gate_balance.tcl``), and the SRAM chains stop 15 ps above the earliest register. A re-centred or split level-2 net was not taken: of 121 branch nets with two or more buffer loads, many sit off their loads' median by design, at the tapping point of their parent.
+   - ``scripts/check_clock_tree.sh`` on run route9 (passes at all six corner and mode runs: 326.8 / 76.6 ps at SS, 268.4 / 75.7 at TT, 240.1 / 76.9 at FF); run route8 failed all six
+ * - DR25
+   - The ECO round's ``repair_design`` has no estimate on the routed database (``EST-0027``), so a slew that only the extraction shows is left: in route9 the scan enable of the clock gate clone of the write gate, 130 um from the rest of its net, read 221 ps estimated and 411 ps extracted, and sign-off failed ``electrical`` on it (391.5 ps at SS against 320).
+   - serious
+   - Before its repairs the round buffers every input pin over its slew limit on the extraction, halfway from its driver (``flow/scripts/eco.tcl``).
+   - the round's step on route9's routed database (one buffer, 55 ps at the pin by the placement estimate, hold repair after it); not yet in a full run; signoff/pending

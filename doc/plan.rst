@@ -558,6 +558,34 @@ need to the macro write data. Moving their clock gate one level up the tree
 saved 6.2% of the hold buffers but left 1.5 ps of setup at global route and
 79.4 ps of estimated skew at FF, and was not kept (runs cts1 and cts2).
 
+Route8's routed tree missed the skew limit, 89.1 ps at SS, between the
+row-fetch distribution registers (323.7 ps) and the ``u_win_l1`` SRAM pin
+(234.6 ps); over the registers alone it was 85.4 ps. The 320 registers
+below ``u_grad_rows.u_write_gate`` were the earliest (238 to 246 ps): the
+builder hung that gate three buffers below the port with no delay buffer
+ahead of it, while its clone and the other gates had two, and lanes 6 and 7
+came next at 258 ps. After the leaves are gathered, every clock gate whose
+earliest register lies more than 25 ps, a third of the aimed skew, below the
+median register at the estimate now gets a delay buffer ahead of its clock
+pin, and another while its earliest register stays 12.5 ps below the median,
+unless its latest register would come within 12.5 ps of the block's latest
+(``flow/scripts/gate_balance.tcl``). On the placement of route8 and route9
+that is one buffer each ahead of the write gate and the lane 6 and 7 gates,
+about 18 ps each at the estimate; the input registers' gate, whose
+registers span 54 ps, is left as it is. Extraction had put route8's SRAM
+pins 43 to 57 ps below the estimate at which the SRAM chains were cut and
+its registers 27 to 30 ps below theirs, so the chains now stop 15 ps above
+the earliest register (``HOLD_SRAM_GUARD_PS``). The estimate after the tree
+then reads 62.6 ps of register skew (route8: 80.4 ps), and hold repair after
+the tree put in 7,449 buffers (route8: 6,597), since the SRAM clock pins are
+later. Route9's final database measured 326.8 ps and 76.6 ps at SS, 268.4
+and 75.7 ps at TT and 240.1 and 76.9 ps at FF, within both limits at every
+corner but 1.6 ps over the aimed skew at SS: the write gate's buffer added
+11 ps after extraction against 18.6 ps at the estimate, so its registers
+(250.1 ps) are still the earliest sinks, and the SRAM pins lie between
+267.2 and 284.7 ps. The late end is route8's row-fetch distribution net
+(326.8 ps), which the estimate does not show (run record of route9).
+
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
 from the macros, so the SRAMs became the latest sinks and hold repair ran
@@ -604,6 +632,18 @@ wire is drawn anew, short paths move by a few ps, and the hold margin is 10
 ps rather than 5 (139 endpoints on route6's database, against 19). Every
 stage, the round and the sign-off runs use the Makefile's one thread count
 (``NUM_CORES`` = 12), because the router's result depends on it.
+
+The round's ``repair_design`` sizes and buffers by an estimate, and on the
+routed database it has none, so it cannot act on a slew that only the
+extraction shows. In route9 the scan enable of the tree builder's clone of
+the write gate's clock gate, 130 um from the rest of its net, read 221 ps
+at the placement estimate and 411 ps extracted (route8: 236 ps on the same
+placement), and sign-off failed ``electrical`` on it. Before its repairs
+the round now puts a buffer halfway between the driver and every input pin
+over its slew limit on the extraction, and moves to it the loads of that
+net that lie nearer to it than to the driver. On route9's routed database
+that is one BUFx6f, with 55 ps at the pin by the placement estimate; the
+step has not yet been through a full run (run record of route9).
 
 Verification
 ------------

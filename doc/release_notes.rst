@@ -102,3 +102,14 @@ alone. The project's clock tree check, however, fails on skew at every
 corner (89.1 ps at SS, 81.1 ps at TT and 80.4 ps at FF against 80 ps),
 where release 1.0 passes, so no new release was cut from it; signoff/pending
 gives the cause.
+
+Main at commit 724a0eb went through one clean build, run route9 (run
+record of route9). Its clock tree passes the project's check at every
+corner again (76.6 ps of skew at SS against 80 ps), after a delay buffer
+was put ahead of each clock gate whose registers lay well below the
+median and the SRAM clock pins were kept above the earliest register.
+Sign-off, though, fails ``electrical`` on one pin, the scan enable of a
+clock gate clone that the ECO round's repair could not see (391.5 ps
+against 320 ps at SS), so no new release was cut from it either; the
+round's new slew step that addresses it has not yet been through a full
+run.

@@ -33,6 +33,8 @@ cts2      global      +1.5       0         met         0                not run 
           routing
 route8    GDS, ECO,   +18.7      0         +7.1        0                0           59,790      9,060         route8
           sign-off
+route9    GDS, ECO,   +23.2      0         +6.5        0                0           60,843      9,139         route9
+          sign-off
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -59,4 +61,5 @@ routing, whose repair found no setup endpoint failing and met hold with its
 10 ps margin; route7 counted 60,242 cells at the same stage. cts1 and cts2
 are scratch runs from route7's placed database with a change to the clock
 tree; their slack after the tree is on estimated parasitics, one corner a
-session.
+session. route8's and route9's figures are sign-off's on the final
+database after their ECO rounds, in both modes.
