@@ -563,8 +563,8 @@ row-fetch distribution registers (323.7 ps) and the ``u_win_l1`` SRAM pin
 (234.6 ps); over the registers alone it was 85.4 ps. The 320 registers
 below ``u_grad_rows.u_write_gate`` were the earliest (238 to 246 ps): the
 builder hung that gate three buffers below the port with no delay buffer
-ahead of it, while its clone and the other gates had two, and lanes 6 and 7
-came next at 258 ps. After the leaves are gathered, every clock gate whose
+ahead of it, while its clone had two (as had lane 6's gate, the one other
+path read), and lanes 6 and 7 came next at 258 ps. After the leaves are gathered, every clock gate whose
 earliest register lies more than 25 ps, a third of the aimed skew, below the
 median register at the estimate now gets a delay buffer ahead of its clock
 pin, and another while its earliest register stays 12.5 ps below the median,

@@ -26,6 +26,19 @@ own checks, picture
 Tree stage
 ----------
 
+The cause of route8's early end was read on route8's final database with
+its extraction at SS, in scratch sessions that group the registers by the
+net above their leaf and expand the clock paths. The 320 registers below
+``u_grad_rows.u_write_gate`` sat at 238.3 to 246.1 ps, 20 ps below the
+next group (lanes 6 and 7 at 258.2 to 261.2 ps). Their gate hung three buffers below the port
+(``clkbuf_0_clk``, ``clkbuf_1_0__f_clk``, ``clkbuf_leaf_0_clk``) with no
+delay buffer, while the path to the gate's clone, and the path to lane 6's
+gate, the one other path read, passed two delay buffers (``delaybuf_17_clk``,
+``delaybuf_18_clk``, 44 ps) before their leaf. On route8's tree-stage
+database, with the placement estimate and the constraints' derates, the
+same gate's earliest register lay 48.4 ps below the median register (the
+new step's report in a dry run).
+
 The clock gate balance read the median register clock pin at 327.0 ps
 (late, SS, with the constraints' derates and the placement estimate) and
 put one BUFx16f ahead of three gates; it left the input registers' gate,

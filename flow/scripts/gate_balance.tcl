@@ -2,10 +2,11 @@
 # The tree builder balances the subtrees below the clock gates by its own
 # delay model. In route8 the subtree of u_grad_rows.u_write_gate (320
 # registers) hung three buffers below the clk port with no delay buffer ahead
-# of its gate, while its clone and the other gates had two: its registers were
+# of its gate, while its clone had two (as had lane 6's gate, the one other
+# path read): its registers were
 # the earliest of the block, 265 ps at the tree stage's estimate and 238 ps
 # extracted at SS, 20 ps below the next subtree, and they set the register
-# skew of 85.4 ps against the limit of 80 (run record of route8).
+# skew of 85.4 ps against the limit of 80 (run records of route8 and route9).
 #
 # Here every clock gate whose earliest register clock pin lies more than
 # gate_balance_gap ps below the median register clock pin of the same clock
