@@ -560,31 +560,32 @@ saved 6.2% of the hold buffers but left 1.5 ps of setup at global route and
 
 Route8's routed tree missed the skew limit, 89.1 ps at SS, between the
 row-fetch distribution registers (323.7 ps) and the ``u_win_l1`` SRAM pin
-(234.6 ps); over the registers alone it was 85.4 ps. The 320 registers
-below ``u_grad_rows.u_write_gate`` were the earliest (238 to 246 ps): the
-builder hung that gate three buffers below the port with no delay buffer
-ahead of it, while its clone had two (as had lane 6's gate, the one other
-path read), and lanes 6 and 7 came next at 258 ps. After the leaves are gathered, every clock gate whose
-earliest register lies more than 25 ps, a third of the aimed skew, below the
-median register at the estimate now gets a delay buffer ahead of its clock
-pin, and another while its earliest register stays 12.5 ps below the median,
-unless its latest register would come within 12.5 ps of the block's latest
-(``flow/scripts/gate_balance.tcl``). On the placement of route8 and route9
-that is one buffer each ahead of the write gate and the lane 6 and 7 gates,
-about 18 ps each at the estimate; the input registers' gate, whose
-registers span 54 ps, is left as it is. Extraction had put route8's SRAM
-pins 43 to 57 ps below the estimate at which the SRAM chains were cut and
-its registers 27 to 30 ps below theirs, so the chains now stop 15 ps above
-the earliest register (``HOLD_SRAM_GUARD_PS``). The estimate after the tree
-then reads 62.6 ps of register skew (route8: 80.4 ps), and hold repair after
-the tree put in 7,449 buffers (route8: 6,597), since the SRAM clock pins are
-later. Route9's final database measured 326.8 ps and 76.6 ps at SS, 268.4
-and 75.7 ps at TT and 240.1 and 76.9 ps at FF, within both limits at every
-corner but 1.6 ps over the aimed skew at SS: the write gate's buffer added
-11 ps after extraction against 18.6 ps at the estimate, so its registers
-(250.1 ps) are still the earliest sinks, and the SRAM pins lie between
-267.2 and 284.7 ps. The late end is route8's row-fetch distribution net
-(326.8 ps), which the estimate does not show (run record of route9).
+(234.6 ps); over the registers alone it was 85.4 ps. The 320 registers below
+``u_grad_rows.u_write_gate`` were the earliest (238 to 246 ps): the builder
+hung that gate three buffers below the port with no delay buffer ahead of
+it, while its clone had two (as had lane 6's gate, the one other path read),
+and lanes 6 and 7 came next at 258 ps. After the leaves are gathered, every
+clock gate whose earliest register lies more than 25 ps, a third of the
+aimed skew, below the median register at the estimate now gets a delay
+buffer ahead of its clock pin, and another while its earliest register stays
+12.5 ps below the median, unless its latest register would come within 12.5
+ps of the block's latest (``flow/scripts/gate_balance.tcl``). On the
+placement of route8 and route9 that is one buffer each ahead of the write
+gate and the lane 6 and 7 gates, about 18 ps each at the estimate; the input
+registers' gate, whose registers span 54 ps, is left as it is. Extraction
+had put route8's SRAM pins 43 to 57 ps below the estimate at which the SRAM
+chains were cut and its registers 27 to 30 ps below theirs, so the chains
+now stop 15 ps above the earliest register (``HOLD_SRAM_GUARD_PS``). The
+estimate after the tree then reads 62.6 ps of register skew (route8: 80.4
+ps), and hold repair after the tree put in 7,449 buffers (route8: 6,597),
+with the SRAM clock pins later. Route9's final database measured 326.8 ps
+and 76.6 ps at SS, 268.4 and 75.7 ps at TT and 240.1 and 76.9 ps at FF,
+within both limits at every corner but 1.6 ps over the aimed skew at SS: the
+write gate's buffer added 11 ps after extraction against 18.6 ps at the
+estimate, so its registers (250.1 ps) are still the earliest sinks, and the
+SRAM pins lie between 267.2 and 284.7 ps. The late end is route8's row-fetch
+distribution net (326.8 ps), which the estimate does not show (run record of
+route9).
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
