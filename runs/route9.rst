@@ -252,7 +252,20 @@ sign-off verdict                       OPEN, 3 open  OPEN, 1 open  OPEN, 1 open 
 The later SRAM clock pins cost 1,190 more hold buffers than route8 after
 the tree and at global route together (the ECO round then put in 113
 fewer), and 78 um2 of cell area; that is the price of keeping the SRAM
-pins inside the register spread after extraction.
+pins inside the register spread after extraction. ``scripts/hold_classes.tcl``
+on both tree-stage databases (fast corner, placement estimate) sorts the
+buffers after the tree by the worst hold path through their loads:
+
+====================  ======  ======
+class                 route8  route9
+====================  ======  ======
+SRAM input            2,319   3,251
+input port            3,186   3,118
+scan hop              553     547
+register to register  370     369
+mixed                 169     164
+total                 6,597   7,449
+====================  ======  ======
 
 Not run or not met
 ------------------

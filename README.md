@@ -95,10 +95,11 @@ signoff/pending lists every miss that stands, with its figure.
   keeps buffers above x8 out of that repair, and route8 and route9 placed
   at 54.75% and pass the final layout check.
 - Hold buffers: route9 put in 7,449 after the tree (route8 6,597, release
-  7,260), 1,045 at global route and 100 in the ECO round. The rise comes
-  with the SRAM clock pins that now stay above the earliest register; the
-  buffers were not sorted by class in route9, so the share at the SRAM
-  inputs is not measured.
+  7,260), 1,045 at global route and 100 in the ECO round. Sorted by
+  `scripts/hold_classes.tcl` on the tree stage's databases, the SRAM inputs
+  took 3,251 of route9's buffers after the tree against 2,319 of route8's,
+  since the SRAM clock pins now stay above the earliest register; the input
+  ports took 3,118 (route8 3,186).
   3,157 of the release's 7,260 serve the input ports (runs cts1 and cts2).
   Most of that need is set by the port budgets, the derate between the
   reference pin and the capture pin, and the flop's hold, and an earlier
