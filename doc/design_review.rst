@@ -44,7 +44,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - One feed point a bump reads about 3.4% of static drop at 2 W/mm2.
    - serious
    - Each bump is a 16 um pad with several feed points on the straps under it; M7 carries straps.
-   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8 and route9: 1.9%, 13.3 mV)
+   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8, route9 and route10: 1.9%, 13.3 mV)
  * - DR7
    - A hand-built trunk leaves gated branches unbalanced (84 ps on ASAP7).
    - serious
@@ -119,7 +119,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - The ECO round's detailed route, left to route only the changed nets and those beside new cells, stopped in its third pass with DRT-1231 at ``u_row_fetch.in_row_q[240]/SE``, an untouched scan enable pin with no new cell within 11 um (route6, three rounds).
    - serious
    - The round takes up every signal wire and routes it again from the kept global-route guides; clock nets keep their wires. Hold is repaired to 10 ps, since every short path is routed anew.
-   - the ECO round of run route7 (139 hold buffers, every signal net routed again in 80 minutes, no marker and no stop)
+   - the ECO rounds of runs route7 and route10 (139 and 107 new or resized cells, every signal net routed again in 80 and 75 minutes, no marker and no stop); a probe of a round that routes only the changed nets on route9's database met DRT-1231 again at ``u_corr.acc_gxgy[13]/SI`` in its first pass (run record of route10)
  * - DR22
    - Timing models from ``write_timing_model`` with the constraints' 10 fF output load count that load into every clock-to-output arc, on top of the integrator's own (route6: outputs 12 to 31 ps pessimistic on setup and 11 to 24 ps optimistic on hold), and give the raw resets an arc that takes the clock latency off their ``-ignore_clock_latency`` bound (``rst_n`` 266 ps optimistic at SS).
    - serious
@@ -134,9 +134,9 @@ are entered at the end of the table. The covering test or run is named for each.
    - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 43 to 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
    - serious
    - The early end was the cause that the tree stage can see: the write gate's 320 registers hung without the delay buffers its clone had. Every clock gate whose earliest register lies more than 25 ps below the median at the estimate gets a delay buffer ahead of its clock pin (``flow/scripts/gate_balance.tcl``), and the SRAM chains stop 15 ps above the earliest register. A re-centred or split level-2 net was not taken: of 121 branch nets with two or more buffer loads, many sit off their loads' median by design, at the tapping point of their parent.
-   - ``scripts/check_clock_tree.sh`` on run route9 (passes at all six corner and mode runs: 326.8 / 76.6 ps at SS, 268.4 / 75.7 at TT, 240.1 / 76.9 at FF); run route8 failed all six
+   - ``scripts/check_clock_tree.sh`` on runs route9 and route10 (both pass at all six corner and mode runs; route10: 327.6 / 77.5 ps at SS, 269.1 / 76.4 at TT, 240.7 / 77.5 at FF); run route8 failed all six
  * - DR25
    - The ECO round's ``repair_design`` has no estimate on the routed database (``EST-0027``), so a slew that only the extraction shows is left: in route9 the scan enable of the clock gate clone of the write gate, 130 um from the rest of its net, read 221 ps estimated and 411 ps extracted, and sign-off failed ``electrical`` on it (391.5 ps at SS against 320).
    - serious
    - Before its repairs the round buffers every input pin over its slew limit on the extraction, halfway from its driver (``flow/scripts/eco.tcl``).
-   - the round's step on route9's routed database (one buffer, 55 ps at the pin by the placement estimate, hold repair after it); not yet in a full run; signoff/pending
+   - run route10 (one buffer; the pin reads 58 ps extracted at SS, every slew item of sign-off passes, worst 263 ps at SS); route9 failed ``electrical`` on the pin

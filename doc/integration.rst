@@ -11,15 +11,16 @@ clocking in the specification. Every figure below is from run route7
 release1, the clean build of release 1.0, wrote route7's final database bit
 for bit, and the same views apart from date stamps (run record of release1).
 
-Run route9 built main at commit 724a0eb from a clean checkout. Its clock
-tree passes the project's check at every corner (326.8 ps and 76.6 ps at
-SS, 268.4 and 75.7 ps at TT, 240.1 and 76.9 ps at FF), and its views pass
-the interface comparison (5,550 port checks within 41 ps, largest
-difference +29.9 ps at SS) and the abstract check (4 of 4, models with
-supply pins), but sign-off fails ``electrical`` on one scan enable pin
-(391.5 ps against 320 ps at SS; run record of route9), so the views of
-release 1.0 remain the hand-off. Run route8, the build before it, missed
-the skew limit.
+Run route10 built main at commit 9bc12ca from a clean checkout. Its clock
+tree passes the project's check at every corner (327.6 ps and 77.5 ps at
+SS, 269.1 and 76.4 ps at TT, 240.7 and 77.5 ps at FF), its views pass the
+interface comparison (5,550 port checks within 41 ps, largest difference
++29.9 ps at SS) and the abstract check (4 of 4, models with supply pins),
+and sign-off on its final database gives the same verdict as release 1.0,
+with the mutant count as the one open item (run record of route10). No
+release has been cut from it yet, so the views of release 1.0 remain the
+hand-off. Run route9, the build before it, failed ``electrical`` on one
+scan enable pin, and run route8 missed the skew limit.
 
 Views
 -----
@@ -329,4 +330,4 @@ Known limits
 * The mutant count of sign-off stays at 25 of 30 against 26 (signoff/pending
   gives each survivor's reason), and utilization after placement repair is
   55.07% against the 54 +- 1% window of the specification (54.75% in runs
-  route8 and route9 of main).
+  route8, route9 and route10 of main).

@@ -585,7 +585,10 @@ skew at SS: the write gate's buffer added 11 ps after extraction against
 18.6 ps at the estimate, so its registers (250.1 ps) are still the earliest
 sinks, and the SRAM pins lie between 267.2 and 284.7 ps. The late end is
 route8's row-fetch distribution net (326.8 ps), which the estimate does not
-show (run record of route9). We first took the SRAM clock pins off the macro
+show (run record of route9). Route10, built from the same placed and
+tree-stage databases, measured 327.6 ps and 77.5 ps at SS, 269.1 and 76.4
+ps at TT and 240.7 and 77.5 ps at FF, 2.5 ps over the aimed skew at SS,
+with both ends where route9 had them (run record of route10). We first took the SRAM clock pins off the macro
 tree and hung each on the nearest leaf of the register tree, as planned.
 Those leaves lay 43 to 89 um from the macros, so the SRAMs became the latest
 sinks and hold repair ran out of buffers. Left on the builder's tree, the
@@ -629,9 +632,13 @@ the placement estimate and 411 ps extracted (route8: 236 ps on the same
 placement), and sign-off failed ``electrical`` on it. Before its repairs the
 round now puts a buffer halfway between the driver and every input pin over
 its slew limit on the extraction, and moves to it the loads of that net that
-lie nearer to it than to the driver. On route9's routed database that is one
-BUFx6f, with 55 ps at the pin by the placement estimate; the step has not
-yet been through a full run (run record of route9).
+lie nearer to it than to the driver. In route10, the first full run with
+the step, that was one BUFx6f, after which the pin read 58 ps extracted at
+SS and every slew item of sign-off passed (worst 263 ps at SS; run record of
+route10). A probe on route9's routed database that took up only the changed
+nets' wires met DRT-1231 again in its first pass, at a scan input pin, with
+the same memory as a full route (run record of route10), so the round still
+routes every signal net.
 
 Verification
 ------------

@@ -113,3 +113,12 @@ clock gate clone that the ECO round's repair could not see (391.5 ps
 against 320 ps at SS), so no new release was cut from it either; the
 round's new slew step that addresses it has not yet been through a full
 run.
+
+Main at commit 9bc12ca went through one clean build, run route10 (run
+record of route10), with the ECO round's new slew step: it buffered that
+pin, which then read 58 ps at SS, and every slew item of sign-off passes.
+Sign-off on route10's final database gives SIGNOFF OPEN once the stale
+pending row of the slew miss is removed (commit c728b1d), the mutant count
+being the one open item, and every project check passes: clock tree (77.5
+ps of skew at SS), final layout (54.75% at placement), abstract, interface,
+four-state and scan shift. No release has been cut from it yet.

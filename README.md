@@ -33,36 +33,37 @@ the project's own checks, the clock tree, four-state, scan shift and
 interface checks pass, and the final layout check misses utilization at
 placement by 0.07 points (listed).
 
-Main's last full run is route9, one `make signoff` from a clean checkout of
-commit 724a0eb with `make release` beside it (run record of route9). It
-fixes route8's clock skew miss at its early end: a delay buffer ahead of
-each clock gate whose registers lie well below the median, and the SRAM
-clock pins kept above the earliest register. The project's clock tree
-check passes at every corner (76.6 ps of skew at SS), and the final
-layout, abstract, interface, four-state and scan checks pass as well. The
-sign-off command, though, gives SIGNOFF FAIL: besides the open mutant
-count, `electrical` fails on one pin, the scan enable of a clock gate clone
-at 391.5 ps against 320 ps at SS, which the ECO round's repair could not
-see (Open items). route9 therefore does not replace the release. The table
-gives release1's figures, and route9's where they differ:
+Main's last full run is route10, one `make signoff` from a clean checkout
+of commit 9bc12ca with `make release` beside it (run record of route10).
+It is the first full run with the ECO round's slew step, which fixes
+route9's `electrical` miss: the scan enable pin of a clock gate clone that
+read 391.5 ps at SS in route9 reads 58 ps, and the worst slew of sign-off is
+263 ps against 320. In the clean clone sign-off failed only on the pending
+row of that miss, which no longer failed; with the row removed (commit
+c728b1d) the same database gives SIGNOFF OPEN, with the mutant count as the
+one open item, as release 1.0. Every project check passes on it: clock
+tree at every corner (77.5 ps of skew at SS), final layout (54.75% at
+placement), abstract, interface, four-state and scan shift. No release has
+been cut from it yet. The table gives release1's figures, and route10's
+where they differ:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`); route9 +23.2 ps (`u_corr.row_close` to `u_corr.sgx2[12]`) | release1, route9 |
-| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes; route9 +6.5 ps | release1, route9 |
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`); route10 +20.6 ps (`u_corr.row_close` to `u_corr.sgx2[12]`) | release1, route10 |
+| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes; route10 +6.6 ps | release1, route10 |
 | throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | release1, bench `test=workload` |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss); route9 54.75% | release1, route9 |
-| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2); route9 60,843 (9,139 um2) | release1, route9 |
-| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells); route9 10.7% | release1, route9 |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss); route10 54.75% | release1, route10 |
+| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2); route10 60,850 (9,139 um2) | release1, route10 |
+| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells); route10 10.7% | release1, route10 |
 | bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | release1 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF; route9 326.8 and 76.6 ps at SS, 268.4 and 75.7 at TT, 240.1 and 76.9 at FF | release1, route9 |
-| clock pin slew at TT | 60 ps | 32.1 ps; route9 37.8 ps | release1, route9 |
-| routing, DRC, LVS | clean | no router marker, drc and lvs pass | release1, route9 |
-| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass; route9 one scan enable pin at 391.5 ps at SS (miss, listed) | release1, route9 |
+| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF; route10 327.6 and 77.5 ps at SS, 269.1 and 76.4 at TT, 240.7 and 77.5 at FF | release1, route10 |
+| clock pin slew at TT | 60 ps | 32.1 ps; route10 38.1 ps | release1, route10 |
+| routing, DRC, LVS | clean | no router marker, drc and lvs pass | release1, route10 |
+| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass; route10 pass (worst slew 263 ps at SS; route9 failed on one pin at 391.5 ps) | release1, route10 |
 | equivalence, RTL comparison, gate simulation | pass | pass | release1 |
-| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop; route9 78.8 mW, 1.9% | release1, route9 |
+| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop; route10 78.8 mW, 1.9% | release1, route10 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 | release1 |
-| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF (route9 as well) | release1, route9 |
+| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF (route10 as well) | release1, route10 |
 
 signoff/pending lists every miss that stands, with its figure.
 
@@ -74,28 +75,23 @@ signoff/pending lists every miss that stands, with its figure.
   rule, but the sign-off bench may not look inside the design, so they stay
   survivors of the command's count. `signoff run --release` on release1
   and on route8 fails on this check alone, and on route9 on this check and
-  `electrical`.
-- Slew in main: route9's sign-off fails `electrical` on one pin, the scan
-  enable of the tree builder's clone of the write gate's clock gate (391.5
-  ps at SS against 320 ps). The clone sits 130 um from the rest of its scan
-  enable net; the placement estimate reads 221 ps there in route8 and route9
-  alike, route8's detailed route gave 236 ps and route9's 411 ps. The ECO
-  round's `repair_design` has no estimate on the routed database, so the
-  round now buffers every pin over its slew limit on the extraction first
-  (commit 45129f4); that step has run on route9's routed database but not
-  through a full run (run record of route9, signoff/pending).
-- Clock skew: route8 missed 80 ps at every corner; route9 passes at every
-  corner with 76.6 ps at SS, 1.6 ps over the aim of 75 ps (specification,
-  Clock tree). Its late end, a level-2 net of the row-fetch distribution
-  gate that strings ten leaf buffers over about 45 um, is the same and is
-  not shown by the tree stage's estimate.
+  `electrical`. On route10 it failed on this check and on the stale slew
+  row of signoff/pending, which commit c728b1d removed.
+- Clock skew: route8 missed 80 ps at every corner; route9 and route10 pass
+  at every corner, route10 with 77.5 ps at SS, 2.5 ps over the aim of 75 ps
+  (specification, Clock tree). Its late end, a level-2 net of the row-fetch
+  distribution gate that strings ten leaf buffers over about 45 um, is the
+  same and is not shown by the tree stage's estimate.
 - Utilization at placement is 55.07% in the release against 54 +- 1 in the
   project's own final check (54.08% at floorplan, which passes). The cause
   was the scan_en tree of 594 BUFx16f that placement repair built; main
-  keeps buffers above x8 out of that repair, and route8 and route9 placed
+  keeps buffers above x8 out of that repair, and route8 to route10 placed
   at 54.75% and pass the final layout check.
-- Hold buffers: route9 put in 7,449 after the tree (route8 6,597, release
-  7,260), 1,045 at global route and 100 in the ECO round. Sorted by
+- Hold buffers: route9 and route10 put in 7,449 after the tree (route8
+  6,597, release 7,260) and 1,045 at global route; route10's ECO round put
+  in 106. The tree stage alone with no guard on the SRAM clock pins put in
+  7,058 on the same placement (run record of route10); the route and the
+  extraction of that choice were not run. Sorted by
   `scripts/hold_classes.tcl` on the tree stage's databases, the SRAM inputs
   took 3,251 of route9's buffers after the tree against 2,319 of route8's,
   since the SRAM clock pins now stay above the earliest register; the input
@@ -113,10 +109,13 @@ signoff/pending lists every miss that stands, with its figure.
   Interface timing).
 - The release's six timing models list VDD and VSS as plain inputs. Main
   writes them as supply pins, and its abstract check fails on the release's
-  models and passes on route8's and route9's views (4 of 4).
+  models and passes on the views of route8, route9 and route10 (4 of 4).
 - The ECO round routes every signal net again (80 minutes in route7, 81 in
-  route8, 71 in route9), because its incremental route stopped on a pin without access
-  point in route6.
+  route8, 71 in route9, 75 in route10), because its incremental route
+  stopped on a pin without access point in route6. A probe of a round that
+  routes only the changed nets, on route9's routed database, met the same
+  stop (DRT-1231) in its first pass and used as much memory as a full route
+  (run record of route10).
 
 ## Release
 
