@@ -586,55 +586,68 @@ skew at SS: the write gate's buffer added 11 ps after extraction against
 sinks, and the SRAM pins lie between 267.2 and 284.7 ps. The late end is
 route8's row-fetch distribution net (326.8 ps), which the estimate does not
 show (run record of route9). Route10, built from the same placed and
-tree-stage databases, measured 327.6 ps and 77.5 ps at SS, 269.1 and 76.4
-ps at TT and 240.7 and 77.5 ps at FF, 2.5 ps over the aimed skew at SS,
-with both ends where route9 had them (run record of route10). We first took the SRAM clock pins off the macro
-tree and hung each on the nearest leaf of the register tree, as planned.
-Those leaves lay 43 to 89 um from the macros, so the SRAMs became the latest
-sinks and hold repair ran out of buffers. Left on the builder's tree, the
-SRAM pins fall inside the spread of the registers (run record of route2).
-Timing budget ------------- At SS and 1.0 ns, 30 ps go to setup uncertainty,
-about 45 ps to the 5% derate on a near-full path and about 90 ps to the
-flip-flop's clock-to-output and setup, which leaves about 830 ps of logic
-and wire inside one region. Between far regions, up to 80 ps of skew and the
-derate on the uncommon clock path take another 100 ps, which leaves about
-730 ps. An SRAM read takes 240 ps with the 10% derate of its typical-only
-view, so read data goes straight into a register at the macro and again into
-a distribution register for each half of the width. ECO round --------- The
-flow's last repair works on the global router's estimate, and the extracted
-layout comes out a little different: in route3 22 signal pins ended over the
-320 ps slew limit at SS, and 17 hold endpoints short by up to 15 ps at FF.
-The final database is therefore the result of one ECO round on the routed
-one (``make eco``). The sign-off command extracts the routed database, and
-``scripts/eco.sh`` reads that SPEF for both corners, repairs slew with a 5%
-margin and hold with a 10 ps margin, and places only the new and resized
-cells. It also buffers any scan output whose net feeds logic, which the
-stitching step already prevents, so on a clean run it reports none. The
-flow's final report and GDS steps then write the ``eco`` variant. The
-sign-off configuration reads that variant, and ``-D variant=base`` judges
-the database before the round. Every signal net is routed again from its
-global-route guide, while the clock nets keep their wires. Route6's rounds
-routed only the nets whose pins had changed and those of the cells beside
-new ones, and each stopped in the router's third pass with DRT-1231 (a pin
-without access point) at ``u_row_fetch.in_row_q[240]/SE``, a scan enable pin
-that no change had touched and no new cell came within 11 um of. The router
-walks the whole block in each pass either way, about 20 minutes a pass at 12
-threads, so a full detailed route from the guides costs little more. Since
-every signal wire is drawn anew, short paths move by a few ps, and the hold
-margin is 10 ps rather than 5 (139 endpoints on route6's database, against
-19). Every stage, the round and the sign-off runs use the Makefile's one
-thread count (``NUM_CORES`` = 12), because the router's result depends on
-it. The round's ``repair_design`` sizes and buffers by an estimate, and on
-the routed database it has none, so it cannot act on a slew that only the
+tree-stage databases, measured 327.6 ps and 77.5 ps at SS, 269.1 and 76.4 ps
+at TT and 240.7 and 77.5 ps at FF, 2.5 ps over the aimed skew at SS, with
+both ends where route9 had them (run record of route10).
+
+We first took the SRAM clock pins off the macro tree and hung each on the
+nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
+from the macros, so the SRAMs became the latest sinks and hold repair ran
+out of buffers. Left on the builder's tree, the SRAM pins fall inside the
+spread of the registers (run record of route2).
+
+Timing budget
+-------------
+
+At SS and 1.0 ns, 30 ps go to setup uncertainty, about 45 ps to the 5%
+derate on a near-full path and about 90 ps to the flip-flop's
+clock-to-output and setup, which leaves about 830 ps of logic and wire
+inside one region. Between far regions, up to 80 ps of skew and the derate
+on the uncommon clock path take another 100 ps, which leaves about 730 ps.
+An SRAM read takes 240 ps with the 10% derate of its typical-only view, so
+read data goes straight into a register at the macro and again into a
+distribution register for each half of the width.
+
+ECO round
+---------
+
+The flow's last repair works on the global router's estimate, and the
+extracted layout comes out a little different: in route3 22 signal pins
+ended over the 320 ps slew limit at SS, and 17 hold endpoints short by up to
+15 ps at FF. The final database is therefore the result of one ECO round on
+the routed one (``make eco``). The sign-off command extracts the routed
+database, and ``scripts/eco.sh`` reads that SPEF for both corners, repairs
+slew with a 5% margin and hold with a 10 ps margin, and places only the new
+and resized cells. It also buffers any scan output whose net feeds logic,
+which the stitching step already prevents, so on a clean run it reports
+none. The flow's final report and GDS steps then write the ``eco`` variant.
+The sign-off configuration reads that variant, and ``-D variant=base``
+judges the database before the round.
+
+Every signal net is routed again from its global-route guide, while the
+clock nets keep their wires. Route6's rounds routed only the nets whose pins
+had changed and those of the cells beside new ones, and each stopped in the
+router's third pass with DRT-1231 (a pin without access point) at
+``u_row_fetch.in_row_q[240]/SE``, a scan enable pin that no change had
+touched and no new cell came within 11 um of. The router walks the whole
+block in each pass either way, about 20 minutes a pass at 12 threads, so a
+full detailed route from the guides costs little more. Since every signal
+wire is drawn anew, short paths move by a few ps, and the hold margin is 10
+ps rather than 5 (139 endpoints on route6's database, against 19). Every
+stage, the round and the sign-off runs use the Makefile's one thread count
+(``NUM_CORES`` = 12), because the router's result depends on it.
+
+The round's ``repair_design`` sizes and buffers by an estimate, and on the
+routed database it has none, so it cannot act on a slew that only the
 extraction shows. In route9 the scan enable of the tree builder's clone of
 the write gate's clock gate, 130 um from the rest of its net, read 221 ps at
 the placement estimate and 411 ps extracted (route8: 236 ps on the same
 placement), and sign-off failed ``electrical`` on it. Before its repairs the
 round now puts a buffer halfway between the driver and every input pin over
 its slew limit on the extraction, and moves to it the loads of that net that
-lie nearer to it than to the driver. In route10, the first full run with
-the step, that was one BUFx6f, after which the pin read 58 ps extracted at
-SS and every slew item of sign-off passed (worst 263 ps at SS; run record of
+lie nearer to it than to the driver. In route10, the first full run with the
+step, that was one BUFx6f, after which the pin read 58 ps extracted at SS
+and every slew item of sign-off passed (worst 263 ps at SS; run record of
 route10). A probe on route9's routed database that took up only the changed
 nets' wires met DRT-1231 again in its first pass, at a scan input pin, with
 the same memory as a full route (run record of route10), so the round still

@@ -1,5 +1,5 @@
 Run route5: clock leaves gathered, ECO round, full sign-off
-==========================================================
+===========================================================
 
 route5 starts from route4's global placement (``3_3_place_gp.odb``, the same
 as a clean build's) and runs resize, detailed placement, the tree, routing
