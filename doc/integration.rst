@@ -6,21 +6,11 @@ with six SRAM macros inside, a core clock of 1.0 GHz and a register port on
 a 200 MHz clock. This note gives what an integrator needs to place it, feed
 it and time it at the encoder-core level. Ports, registers and the behaviour
 at every port are in the interface description, and the floorplan and
-clocking in the specification. Every figure below is from run route7
-(commit 79801fe, run record of route7) unless another run is named. Run
-release1, the clean build of release 1.0, wrote route7's final database bit
-for bit, and the same views apart from date stamps (run record of release1).
-
-Run route10 built main at commit 9bc12ca from a clean checkout. Its clock
-tree passes the project's check at every corner (327.6 ps and 77.5 ps at
-SS, 269.1 and 76.4 ps at TT, 240.7 and 77.5 ps at FF), its views pass the
-interface comparison (5,550 port checks within 41 ps, largest difference
-+29.9 ps at SS) and the abstract check (4 of 4, models with supply pins),
-and sign-off on its final database gives the same verdict as release 1.0,
-with the mutant count as the one open item (run record of route10). No
-release has been cut from it yet, so the views of release 1.0 remain the
-hand-off. Run route9, the build before it, failed ``electrical`` on one
-scan enable pin, and run route8 missed the skew limit.
+clocking in the specification. Every figure below is from run route11, the
+clean build of release 1.1 (commit 8ea7254, run record of route11), unless
+another run is named. Its final database is route10's bit for bit (run
+record of route11). The figures of release 1.0 are in the run records of
+route7 and release1.
 
 Views
 -----
@@ -57,8 +47,8 @@ integrator's own drivers take their place.
 
 The models carry VDD and VSS as supply pins (``pg_pin``) with the corner's
 voltage map. ``write_timing_model`` lists them as plain inputs, and
-``scripts/write_views.tcl`` writes them again. Release 1.0's models still
-have the plain inputs (release notes, Known problems).
+``scripts/write_views.tcl`` writes them again. Release 1.0's models had
+the plain inputs (release notes, Release 1.0).
 
 The abstract check (``scripts/check_abstract.tcl``, run by ``make signoff``
 and ``make abstract``) reads the LEF into a database of its own and compares
@@ -115,8 +105,8 @@ that feed the static drop is 1.9% (13.3 mV) at the workload's power. A pad
 pitch or size other than this changes the figure, and a drop in the chip's
 own grid adds to it.
 
-Power on the bench's workload at TT is 78.6 mW, of which sign-off puts 32.2
-mW in the six SRAMs and 16.2 mW in the clock tree. The SRAM figure rests on
+Power on the bench's workload at TT is 78.8 mW, of which sign-off puts 32.2
+mW in the six SRAMs and 16.4 mW in the clock tree. The SRAM figure rests on
 the specification's 2.5 mW for each macro and on the macro's typical-only
 Liberty view, so the power figure is an estimate.
 
@@ -132,19 +122,20 @@ registers and SRAM clock pins, without derates:
 clock    corner  latest (ps)  earliest     skew    mean arrival at the
                               (ps)         (ps)    registers (ps)
 =======  ======  ===========  ===========  ======  =========================
-clk      SS      333.3        260.4        72.9    291.8
-clk      TT      272.0        201.8        70.2    230.3
-clk      FF      242.9        172.3        70.6    199.7
-cfg_clk  SS      66.8         63.8         3.0     62.1
-cfg_clk  TT      51.9         48.8         3.2     48.0
-cfg_clk  FF      44.2         40.8         3.4     40.7
+clk      SS      327.6        250.1        77.5    276.8
+clk      TT      269.1        192.7        76.4    217.7
+clk      FF      240.7        163.2        77.5    187.9
+cfg_clk  SS      68.9         63.3         5.6     63.5
+cfg_clk  TT      54.3         48.2         6.1     49.6
+cfg_clk  FF      47.1         40.4         6.7     42.6
 =======  ======  ===========  ===========  ======  =========================
 
-The six SRAM clock pins fall inside the register spread (275.7 to 288.2 ps at
+The six SRAM clock pins fall inside the register spread (267.1 to 284.7 ps at
 SS). The specification's limits are 350 ps of insertion delay and 80 ps of
 skew on ``clk`` at every corner (``scripts/check_clock_tree.sh``, both
-modes). The sign-off command reads the same mean arrivals and 32.1 ps of
-slew at the clock pins at TT.
+modes), and its aim is 75 ps of skew at SS, which this tree misses by 2.5 ps
+(specification, Clock tree). The sign-off command reads the same mean
+arrivals and 38.1 ps of slew at the clock pins at TT.
 
 The neighbours that exchange the row and cost streams with the block should
 be balanced to the same insertion delay as the block's mean arrival at the
@@ -214,60 +205,60 @@ from the models should keep that margin at the inputs, or time the block
 flat with its netlist and SPEF. The model also keeps only the late
 clock-to-output delay, which makes an output's hold up to 24 ps optimistic.
 
-The comparison on run route7, worst slack in ps of each port group, and the
+The comparison on run route11, worst slack in ps of each port group, and the
 largest difference (model minus flat):
 
 =====  ======  ==============  =====  ==========  ===========  ==========  ====================
 mode   corner  ports           check  flat (ps)   model (ps)   largest     at
 =====  ======  ==============  =====  ==========  ===========  ==========  ====================
-func   SS      row stream      setup  202.69      236.14       +33.49      ``row_data[5]``
-func   SS      row stream      hold   30.42       48.85        +22.29      ``row_valid``
-func   SS      cost stream     setup  53.59       87.04        +33.45      ``cost_ready``
-func   SS      cost stream     hold   87.36       107.92       +20.56      ``cost_ready``
-func   SS      register port   setup  2674.06     2679.15      +8.07       ``csr_wdata[15]``
-func   SS      register port   hold   43.71       50.56        +14.11      ``csr_ack``
-func   SS      scan            setup  56.06       56.06        +29.44      ``scan_in[1]``
-func   SS      scan            hold   42.73       49.78        +25.10      ``scan_out[5]``
-func   TT      row stream      setup  316.94      343.40       +26.71      ``row_data[5]``
-func   TT      row stream      hold   22.49       36.00        +16.65      ``row_ready``
-func   TT      cost stream     setup  173.52      201.52       +28.00      ``cost_ready``
-func   TT      cost stream     hold   50.59       62.36        +15.25      ``cost_valid``
-func   TT      register port   setup  2729.17     2732.51      +5.73       ``csr_wdata[15]``
-func   TT      register port   hold   24.76       29.53        +9.48       ``csr_ack``
-func   TT      scan            setup  176.50      174.08       +25.47      ``scan_in[0]``
-func   TT      scan            hold   22.78       27.66        +20.71      ``scan_out[5]``
-func   FF      row stream      setup  377.37      399.21       +22.24      ``row_data[36]``
-func   FF      row stream      hold   14.69       21.59        +14.38      ``row_ready``
-func   FF      cost stream     setup  239.73      263.33       +23.60      ``cost_ready``
-func   FF      cost stream     hold   27.57       35.90        +13.54      ``cost_valid``
-func   FF      register port   setup  2760.98     2763.25      +4.46       ``csr_wdata[15]``
-func   FF      register port   hold   11.15       14.56        +7.42       ``csr_ack``
-func   FF      scan            setup  246.23      243.79       +22.05      ``scan_in[0]``
-func   FF      scan            hold   13.29       16.77        +17.54      ``scan_out[6]``
-shift  SS      row stream      setup  5717.72     5744.15      +26.43      ``row_valid``
-shift  SS      row stream      hold   102.61      124.90       +22.29      ``row_valid``
-shift  SS      cost stream     setup  5537.55     5571.00      +33.45      ``cost_ready``
-shift  SS      cost stream     hold   98.69       113.55       +20.56      ``cost_ready``
-shift  SS      register port   setup  5674.06     5679.15      +8.07       ``csr_wdata[15]``
-shift  SS      register port   hold   43.71       50.56        +14.11      ``csr_ack``
-shift  SS      scan            setup  5624.97     5628.27      +7.76       ``scan_in[7]``
-shift  SS      scan            hold   42.73       49.78        +17.44      ``scan_out[2]``
-shift  TT      row stream      setup  5797.70     5820.91      +23.21      ``row_valid``
-shift  TT      row stream      hold   53.98       67.17        +16.65      ``row_ready``
-shift  TT      cost stream     setup  5665.64     5693.64      +28.00      ``cost_ready``
-shift  TT      cost stream     hold   61.20       72.97        +15.24      ``cost_valid``
-shift  TT      register port   setup  5729.17     5732.51      +5.73       ``csr_wdata[15]``
-shift  TT      register port   hold   24.76       29.53        +9.48       ``csr_ack``
-shift  TT      scan            setup  5723.19     5721.71      +5.63       ``scan_in[7]``
-shift  TT      scan            hold   22.78       27.66        +16.32      ``scan_out[2]``
-shift  FF      row stream      setup  5841.60     5861.65      +20.05      ``row_valid``
-shift  FF      row stream      hold   23.73       33.34        +14.38      ``row_ready``
-shift  FF      cost stream     setup  5734.18     5757.79      +23.61      ``cost_ready``
-shift  FF      cost stream     hold   34.78       43.11        +13.53      ``cost_valid``
-shift  FF      register port   setup  5760.98     5763.25      +4.46       ``csr_wdata[15]``
-shift  FF      register port   hold   11.15       14.56        +7.42       ``csr_ack``
-shift  FF      scan            setup  5778.12     5777.75      +4.60       ``scan_in[7]``
-shift  FF      scan            hold   13.29       16.77        +14.26      ``scan_out[2]``
+func   SS      row stream      setup  200.53      230.27       +29.86      ``row_data[5]``
+func   SS      row stream      hold   30.07       51.78        +26.44      ``row_valid``
+func   SS      cost stream     setup  63.18       92.38        +29.20      ``cost_ready``
+func   SS      cost stream     hold   86.23       109.53       +23.30      ``cost_ready``
+func   SS      register port   setup  2672.49     2677.59      +7.97       ``csr_wdata[2]``
+func   SS      register port   hold   44.42       51.40        +14.23      ``csr_ack``
+func   SS      scan            setup  91.28       94.73        +24.25      ``scan_in[2]``
+func   SS      scan            hold   42.83       49.96        +20.63      ``scan_out[3]``
+func   TT      row stream      setup  319.64      343.64       +24.12      ``row_data[5]``
+func   TT      row stream      hold   21.01       37.04        +17.34      ``row_data[34]``
+func   TT      cost stream     setup  182.84      207.34       +24.50      ``cost_ready``
+func   TT      cost stream     hold   48.67       62.80        +14.13      ``cost_ready``
+func   TT      register port   setup  2727.70     2730.96      +5.75       ``csr_wdata[2]``
+func   TT      register port   hold   24.63       29.43        +9.97       ``csr_ack``
+func   TT      scan            setup  196.29      196.47       +21.68      ``scan_in[0]``
+func   TT      scan            hold   22.05       26.95        +17.10      ``scan_out[6]``
+func   FF      row stream      setup  381.99      391.71       +20.49      ``row_data[32]``
+func   FF      row stream      hold   11.66       20.37        +14.39      ``row_data[683]``
+func   FF      cost stream     setup  248.80      269.55       +20.75      ``cost_ready``
+func   FF      cost stream     hold   24.59       34.80        +11.65      ``cost_valid``
+func   FF      register port   setup  2759.45     2761.73      +4.56       ``csr_wdata[2]``
+func   FF      register port   hold   10.72       14.28        +7.94       ``csr_ack``
+func   FF      scan            setup  256.60      255.71       +19.80      ``scan_in[0]``
+func   FF      scan            hold   12.16       15.79        +15.40      ``scan_out[6]``
+shift  SS      row stream      setup  5690.02     5714.57      +24.55      ``row_valid``
+shift  SS      row stream      hold   129.48      155.91       +26.43      ``row_valid``
+shift  SS      cost stream     setup  5546.03     5575.23      +29.20      ``cost_ready``
+shift  SS      cost stream     hold   98.69       110.27       +23.29      ``cost_ready``
+shift  SS      register port   setup  5672.49     5677.59      +7.97       ``csr_wdata[2]``
+shift  SS      register port   hold   44.42       51.40        +14.23      ``csr_ack``
+shift  SS      scan            setup  5647.97     5654.58      +7.87       ``scan_in[7]``
+shift  SS      scan            hold   42.83       49.96        +13.38      ``scan_out[2]``
+shift  TT      row stream      setup  5781.53     5802.65      +21.12      ``row_valid``
+shift  TT      row stream      hold   69.54       86.06        +16.52      ``row_valid``
+shift  TT      cost stream     setup  5670.27     5694.78      +24.51      ``cost_ready``
+shift  TT      cost stream     hold   61.82       75.95        +14.13      ``cost_ready``
+shift  TT      register port   setup  5727.70     5730.96      +5.75       ``csr_wdata[2]``
+shift  TT      register port   hold   24.63       29.43        +9.97       ``csr_ack``
+shift  TT      scan            setup  5736.59     5737.91      +5.77       ``scan_in[7]``
+shift  TT      scan            hold   22.05       26.95        +12.89      ``scan_out[2]``
+shift  FF      row stream      setup  5830.96     5849.33      +18.37      ``row_valid``
+shift  FF      row stream      hold   33.99       46.22        +14.23      ``row_ready``
+shift  FF      cost stream     setup  5737.70     5758.44      +20.74      ``cost_ready``
+shift  FF      cost stream     hold   35.81       46.02        +11.65      ``cost_valid``
+shift  FF      register port   setup  5759.45     5761.73      +4.56       ``csr_wdata[2]``
+shift  FF      register port   hold   10.72       14.28        +7.94       ``csr_ack``
+shift  FF      scan            setup  5775.94     5778.27      +4.77       ``scan_in[7]``
+shift  FF      scan            hold   12.16       15.79        +11.70      ``scan_out[2]``
 =====  ======  ==============  =====  ==========  ===========  ==========  ====================
 
 The raw resets are bounded by ``set_max_delay 1000 -ignore_clock_latency``
@@ -275,8 +266,8 @@ with no hold check. A timing model cannot carry that bound (it would take
 the clock latency off it), so the models have no arc from ``rst_n`` and
 ``cfg_rst_n``. The integrator bounds each at 500 ps from its source to the
 block's pin, which leaves the block's own share. Flat timing of the final
-database gives that bound 139.8 ps of slack on ``rst_n`` and 381.9 ps on
-``cfg_rst_n`` at SS (219.1 and 412.5 ps at TT, 259.3 and 428.5 ps at FF).
+database gives that bound 155.1 ps of slack on ``rst_n`` and 379.9 ps on
+``cfg_rst_n`` at SS (233.0 and 410.5 ps at TT, 272.3 and 426.1 ps at FF).
 
 Models of an older layout make the check fail (826 port checks more than 41
 ps apart, up to 143 ps, and 36 timed on one side only), as do a missing or
@@ -301,7 +292,7 @@ Scan
 ----
 
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-shift on ``clk`` (1,549 or 1,550 flops each) and chain 7 on ``cfg_clk`` (122
+shift on ``clk`` (1,551 flops each) and chain 7 on ``cfg_clk`` (122
 flops), both at 100 MHz with ``scan_en`` high and both resets held high. The
 chains invert, because ASAP7's scan flop has only an inverted output. The
 order of each chain is in ``bdof_satd_scan_chains.txt``, and the project's
@@ -328,6 +319,4 @@ Known limits
   clock arrival. A neighbour's clock that arrives later than that mean
   takes the difference off the block's input hold.
 * The mutant count of sign-off stays at 25 of 30 against 26 (signoff/pending
-  gives each survivor's reason), and utilization after placement repair is
-  55.07% against the 54 +- 1% window of the specification (54.75% in runs
-  route8, route9 and route10 of main).
+  gives each survivor's reason).

@@ -588,7 +588,8 @@ route8's row-fetch distribution net (326.8 ps), which the estimate does not
 show (run record of route9). Route10, built from the same placed and
 tree-stage databases, measured 327.6 ps and 77.5 ps at SS, 269.1 and 76.4 ps
 at TT and 240.7 and 77.5 ps at FF, 2.5 ps over the aimed skew at SS, with
-both ends where route9 had them (run record of route10).
+both ends where route9 had them (run record of route10). Route11, the clean
+build of release 1.1, wrote route10's final database bit for bit.
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um

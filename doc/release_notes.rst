@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``bdof_satd`` (commit 8ea7254, tag ``v1.1``) is the second
+hand-off of the block to the encoder-core integrator. The RTL, the
+testbenches and the reference model are those of release 1.0 (RTL frozen
+since commit a1e4ee4); the flow, the views and the project's checks
+changed. The block is not signed off: sign-off gives SIGNOFF OPEN on the
+release build, with the mutant count as its only open check, and the
+release bars fail on that check alone, as they did for release 1.0. Every
+project check passes on the release build.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Placement repair uses no buffer above x8, so the scan enable tree is no
+  longer built from 594 ``BUFx16f``; utilization at placement is 54.75%,
+  inside the specification's 54 +- 1% (release 1.0: 55.07%).
+* Clock tree: a delay buffer goes ahead of every clock gate whose earliest
+  register lies more than 25 ps below the median at the tree stage's
+  estimate (three gates), and the SRAM clock delay chains stop 15 ps above
+  the earliest register (specification, Clock tree).
+* ECO round: before its repairs it buffers every input pin over its slew
+  limit on the extraction, halfway from the driver (specification, ECO
+  round).
+* Views: the six timing models carry VDD and VSS as supply pins
+  (``pg_pin``), and ``make signoff`` and ``make abstract`` run the abstract
+  check of the LEF, the netlist and the models (integration notes, Views).
+
+What was run
+~~~~~~~~~~~~
+
+Run route11 built the release from a clean checkout of the tagged commit at
+the Makefile's 12 threads (run record of route11): ``make signoff
+SIGNOFF_ARGS=--record`` ran synthesis, the flow to GDS, the ECO round, the
+views, the interface comparison, the abstract check, the full ``signoff``
+run and its timing checks on the hand-off SDCs, and the project's own
+checks. ``make release`` ran ``signoff run --release`` beside it, at 6
+threads, once the final database was written. route11's final database is
+route10's bit for bit (the same SHA-1 of the ECO round's ``6_final.odb``,
+020c31f0...), and every figure of its sign-off run but the bench's run time
+equals route10's, so the run records of route10 and route11 both hold for
+the release.
+
+=====================================  ==========================================================
+item                                   result on route11
+=====================================  ==========================================================
+``signoff run`` (``make signoff``)     SIGNOFF OPEN: 26 checks pass, ``mutants`` open (25 of 30)
+``signoff run --release``              SIGNOFF FAIL: 27 checks pass, ``mutants`` fails
+setup, hold                            +20.6 ps at SS, +6.6 ps at FF, both modes
+clock tree                             327.6 ps and 77.5 ps at SS, limits 350 and 80 ps
+power, IR drop                         78.8 mW on the workload (estimate), 1.9% static drop
+hand-off SDCs                          the command's ``sdc``, ``constrained`` and ``slack`` pass
+interface timing                       5,550 port checks within 41 ps, SS, TT and FF
+abstract                               4 of 4: outline, pins, obstructions, port lists
+four-state, scan shift                 pass on both netlists; 8 chains flushed
+final layout check                     6 of 6: utilization at placement 54.75% (54 +- 1)
+=====================================  ==========================================================
+
+Known problems
+~~~~~~~~~~~~~~
+
+* The mutant count is 25 of 30 against 26, with the same five survivors as
+  release 1.0. Each changes no output under the interface's rules
+  (signoff/pending gives each one's reason).
+* Skew is 77.5 ps at SS, inside the 80 ps limit but 2.5 ps over the
+  specification's aim of 75 ps. The latest sinks hang on one level-2 net of
+  the row-fetch distribution gate, which the tree stage's estimate does not
+  show (specification, Clock tree).
+* Setup slack at SS is +20.6 ps and hold slack at FF +6.6 ps (release 1.0:
+  +28.5 and +8.2 ps).
+* Hold repair after the tree puts in 7,449 buffers (release 1.0: 7,260),
+  3,251 of them at SRAM inputs, since the SRAM clock pins now stay above
+  the earliest register.
+* The timing models are nominal on their setup and hold arcs, so they can
+  be up to 41 ps off flat timing at a port (integration notes, Interface
+  timing).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No LVS deck exists for the kit. Sign-off traced the GDS's metal and vias
+  to the cells' pins and extracted no device.
+* The DRC deck ran on 73 of the die's 364 windows, as sign-off draws them.
+* Timing through the SRAMs, their power and the IR drop rest on the
+  macro's typical-only view and stated power, and are estimates.
+* In scan shift, OpenSTA reaches no register behind a clock gate, so most
+  scan ports are untimed there in flat timing and in the models; the scan
+  shift simulation of the final database stands in for them.
+* The flow's own ``make lvs`` was not run.
+
+Builds between the releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Main at commit d7e0333 went through one clean build, run route8 (run
+record of route8). It fixes two of release 1.0's known problems (below):
+utilization at placement is 54.75%, and the models carry VDD and VSS as
+supply pins (the abstract check passes 4 of 4 on its views). Sign-off
+gives the same verdict as release 1.0, and the release bars fail on the
+mutant count alone. The project's clock tree check, however, fails on skew
+at every corner (89.1 ps at SS, 81.1 ps at TT and 80.4 ps at FF against 80
+ps), where release 1.0 passes, so no new release was cut from it; its run
+record gives the cause.
+
+Main at commit 724a0eb went through one clean build, run route9 (run
+record of route9). Its clock tree passes the project's check at every
+corner again (76.6 ps of skew at SS against 80 ps), after a delay buffer
+was put ahead of each clock gate whose registers lay well below the
+median and the SRAM clock pins were kept above the earliest register.
+Sign-off, though, fails ``electrical`` on one pin, the scan enable of a
+clock gate clone that the ECO round's repair could not see (391.5 ps
+against 320 ps at SS), so no new release was cut from it either.
+
+Main at commit 9bc12ca went through one clean build, run route10 (run
+record of route10), with the ECO round's new slew step: it buffered that
+pin, which then read 58 ps at SS, and every slew item of sign-off passes.
+Sign-off on route10's final database gives SIGNOFF OPEN once the stale
+pending row of the slew miss is removed (commit c728b1d), the mutant count
+being the one open item, and every project check passes: clock tree (77.5
+ps of skew at SS), final layout (54.75% at placement), abstract, interface,
+four-state and scan shift. Since that verdict came from a second sign-off
+run rather than from a clean build of the commit that removed the row, the
+release was cut only after route11, a clean build of commit 8ea7254, whose
+flow inputs are route10's.
+
 Release 1.0
 -----------
 
@@ -89,36 +214,3 @@ What was not run
   scan ports are untimed there in flat timing and in the models; the scan
   shift simulation of the final database stands in for them.
 * The flow's own ``make lvs`` was not run.
-
-Since release 1.0
------------------
-
-Main at commit d7e0333 went through one clean build, run route8 (run
-record of route8). It fixes two of the known problems above: utilization
-at placement is 54.75%, and the models carry VDD and VSS as supply pins
-(the abstract check passes 4 of 4 on its views). Sign-off gives the same
-verdict as release 1.0, and the release bars fail on the mutant count
-alone. The project's clock tree check, however, fails on skew at every
-corner (89.1 ps at SS, 81.1 ps at TT and 80.4 ps at FF against 80 ps),
-where release 1.0 passes, so no new release was cut from it; signoff/pending
-gives the cause.
-
-Main at commit 724a0eb went through one clean build, run route9 (run
-record of route9). Its clock tree passes the project's check at every
-corner again (76.6 ps of skew at SS against 80 ps), after a delay buffer
-was put ahead of each clock gate whose registers lay well below the
-median and the SRAM clock pins were kept above the earliest register.
-Sign-off, though, fails ``electrical`` on one pin, the scan enable of a
-clock gate clone that the ECO round's repair could not see (391.5 ps
-against 320 ps at SS), so no new release was cut from it either; the
-round's new slew step that addresses it has not yet been through a full
-run.
-
-Main at commit 9bc12ca went through one clean build, run route10 (run
-record of route10), with the ECO round's new slew step: it buffered that
-pin, which then read 58 ps at SS, and every slew item of sign-off passes.
-Sign-off on route10's final database gives SIGNOFF OPEN once the stale
-pending row of the slew miss is removed (commit c728b1d), the mutant count
-being the one open item, and every project check passes: clock tree (77.5
-ps of skew at SS), final layout (54.75% at placement), abstract, interface,
-four-state and scan shift. No release has been cut from it yet.

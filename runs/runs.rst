@@ -37,6 +37,9 @@ route9    GDS, ECO,   +23.2      0         +6.5        0                0       
           sign-off
 route10   GDS, ECO,   +20.6      0         +6.6        0                0           60,850      9,139         route10
           sign-off
+route11   GDS, ECO,   +20.6      0         +6.6        0                0           60,850      9,139         route11
+          sign-off,
+          tag v1.1
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -63,5 +66,6 @@ routing, whose repair found no setup endpoint failing and met hold with its
 10 ps margin; route7 counted 60,242 cells at the same stage. cts1 and cts2
 are scratch runs from route7's placed database with a change to the clock
 tree; their slack after the tree is on estimated parasitics, one corner a
-session. The figures of route8, route9 and route10 are sign-off's on the
-final database after their ECO rounds, in both modes.
+session. The figures of route8 to route11 are sign-off's on the final
+database after their ECO rounds, in both modes; route11, the clean build of
+release 1.1, wrote route10's final database bit for bit.

@@ -12,116 +12,92 @@ The result equals a decoder's reconstruction wherever no prediction sample of
 the candidate was saturated to the 14-bit range; the specification
 (section Input samples) gives the limit.
 
-![final layout](runs/route7_layout.png)
+![final layout](runs/route10_layout.png)
 
-Final layout of release 1.0 (runs route7 and release1, one database), cells
+Final layout of release 1.1 (runs route10 and route11, one database), cells
 coloured by unit: the window macros at the north centre, the gradient-row
 and original macros in columns on the west and east edges, and the lanes
 between them.
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is commit a2c9b0b (tag
-`v1.0`), and its figures come from run release1, one `make signoff` from a
-clean checkout of that commit with `make release` beside it (run record of
-release1). The sign-off command's verdict is SIGNOFF OPEN: 26 checks pass,
+The block is **not signed off**. Release 1.1 is commit 8ea7254 (tag `v1.1`),
+and its figures come from run route11, one `make signoff` from a clean
+checkout of that commit with `make release` beside it (run record of
+route11). The sign-off command's verdict is SIGNOFF OPEN (26 checks pass),
 and the one open check is the mutant count (25 of 30 caught against 26),
 which stands in signoff/pending with the reasons of its five survivors. The
-release bars fail on that check alone. release1's final database is route7's
-bit for bit, so route7's run record and figures hold for the release. Of
-the project's own checks, the clock tree, four-state, scan shift and
-interface checks pass, and the final layout check misses utilization at
-placement by 0.07 points (listed).
+release bars fail on that check alone. Every project check passes: clock
+tree at every corner, final layout, abstract, interface, four-state and scan
+shift. Release 1.0 (commit a2c9b0b, tag `v1.0`, runs route7 and release1) is
+described in the release notes with what changed since.
 
-Main's last full run is route10, one `make signoff` from a clean checkout
-of commit 9bc12ca with `make release` beside it (run record of route10).
-It is the first full run with the ECO round's slew step, which fixes
-route9's `electrical` miss: the scan enable pin of a clock gate clone that
-read 391.5 ps at SS in route9 reads 58 ps, and the worst slew of sign-off is
-263 ps against 320. In the clean clone sign-off failed only on the pending
-row of that miss, which no longer failed; with the row removed (commit
-c728b1d) the same database gives SIGNOFF OPEN, with the mutant count as the
-one open item, as release 1.0. Every project check passes on it: clock
-tree at every corner (77.5 ps of skew at SS), final layout (54.75% at
-placement), abstract, interface, four-state and scan shift. No release has
-been cut from it yet. The table gives release1's figures, and route10's
-where they differ:
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +28.5 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgxgy[14]`); route10 +20.6 ps (`u_corr.row_close` to `u_corr.sgx2[12]`) | release1, route10 |
-| hold | 8 ps uncertainty at FF | +8.2 ps worst slack at FF, both modes; route10 +6.6 ps | release1, route10 |
-| throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 | release1, bench `test=workload` |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 55.07% at placement (miss); route10 54.75% | release1, route10 |
-| cells | about 48,000 placed | 48,375 synthesized; 60,381 at the end (cell area 9,200 um2); route10 60,850 (9,139 um2) | release1, route10 |
-| SLVT share | at most 35% | 10.7% (6,471 of 60,381 cells); route10 10.7% | release1, route10 |
-| bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um | release1 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | 333.3 ps and 72.9 ps at SS, 272.0 and 70.2 ps at TT, 242.9 and 70.6 ps at FF; route10 327.6 and 77.5 ps at SS, 269.1 and 76.4 at TT, 240.7 and 77.5 at FF | release1, route10 |
-| clock pin slew at TT | 60 ps | 32.1 ps; route10 38.1 ps | release1, route10 |
-| routing, DRC, LVS | clean | no router marker, drc and lvs pass | release1, route10 |
-| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass; route10 pass (worst slew 263 ps at SS; route9 failed on one pin at 391.5 ps) | release1, route10 |
-| equivalence, RTL comparison, gate simulation | pass | pass | release1 |
-| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop; route10 78.8 mW, 1.9% | release1, route10 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 | release1 |
-| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF (route10 as well) | release1, route10 |
+| target | specification | measured on route11 |
+|---|---|---|
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +20.6 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgx2[12]`) |
+| hold | 8 ps uncertainty at FF | +6.6 ps worst slack at FF, both modes |
+| throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 (bench `test=workload`) |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.75% at placement |
+| cells | about 48,000 placed | 48,375 synthesized; 60,850 at the end (cell area 9,139 um2) |
+| SLVT share | at most 35% | 10.7% (6,507 of 60,850 cells) |
+| bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um |
+| insertion delay, skew | 350 ps, 80 ps at every corner; aim 75 ps of skew at SS | 327.6 ps and 77.5 ps at SS, 269.1 and 76.4 ps at TT, 240.7 and 77.5 ps at FF (aim missed by 2.5 ps) |
+| clock pin slew at TT | 60 ps | 38.1 ps |
+| routing, DRC, LVS | clean | no router marker, drc and lvs pass |
+| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass (worst slew 263 ps at SS) |
+| equivalence, RTL comparison, gate simulation | pass | pass |
+| power, IR drop | 3% per rail | 78.8 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 |
+| hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF |
 
 signoff/pending lists every miss that stands, with its figure.
 
 ## Open items
 
-- Mutants: 25 of 30 caught against 26. The five survivors change no output.
-  Three of them change only the clock edges of idle stage groups, and the gate
-  bench (`tb/gates/run.sh`) catches those against the specification's gating
+- Mutants: 25 of 30 caught against 26, the same five survivors since
+  release 1.0. None changes an output under the interface's rules. Three of
+  them change only the clock edges of idle stage groups, and the gate bench
+  (`tb/gates/run.sh`) catches those against the specification's gating
   rule, but the sign-off bench may not look inside the design, so they stay
-  survivors of the command's count. `signoff run --release` on release1
-  and on route8 fails on this check alone, and on route9 on this check and
-  `electrical`. On route10 it failed on this check and on the stale slew
-  row of signoff/pending, which commit c728b1d removed.
-- Clock skew: route8 missed 80 ps at every corner; route9 and route10 pass
-  at every corner, route10 with 77.5 ps at SS, 2.5 ps over the aim of 75 ps
-  (specification, Clock tree). Its late end, a level-2 net of the row-fetch
-  distribution gate that strings ten leaf buffers over about 45 um, is the
-  same and is not shown by the tree stage's estimate.
-- Utilization at placement is 55.07% in the release against 54 +- 1 in the
-  project's own final check (54.08% at floorplan, which passes). The cause
-  was the scan_en tree of 594 BUFx16f that placement repair built; main
-  keeps buffers above x8 out of that repair, and route8 to route10 placed
-  at 54.75% and pass the final layout check.
-- Hold buffers: route9 and route10 put in 7,449 after the tree (route8
-  6,597, release 7,260) and 1,045 at global route; route10's ECO round put
-  in 106. The tree stage alone with no guard on the SRAM clock pins put in
+  survivors of the command's count. The command's proofs keep their CPU
+  limits at any patience (signoff/pending). `signoff run --release` fails on
+  this check alone.
+- Clock skew: 77.5 ps at SS on route10 and route11, inside the 80 ps limit
+  and 2.5 ps over the aim of 75 ps (specification, Clock tree). The late
+  end, a level-2 net of the row-fetch distribution gate that strings ten
+  leaf buffers over about 45 um, is not shown by the tree stage's estimate.
+  Moving every branch buffer that lies more than 20 um from the middle of
+  its loads to that middle raised the estimated skew from 65.8 to 87.3 ps
+  (run record of route11), so it was not taken.
+- Hold buffers: 7,449 after the tree (release 1.0: 7,260), 1,045 at global
+  route and 106 in the ECO round. Sorted by `scripts/hold_classes.tcl`, the
+  SRAM inputs take 3,251 of those after the tree (route8 2,319), since the
+  SRAM clock pins now stay above the earliest register, and the input ports
+  3,118. The tree stage alone with no guard on the SRAM clock pins put in
   7,058 on the same placement (run record of route10); the route and the
-  extraction of that choice were not run. Sorted by
-  `scripts/hold_classes.tcl` on the tree stage's databases, the SRAM inputs
-  took 3,251 of route9's buffers after the tree against 2,319 of route8's,
-  since the SRAM clock pins now stay above the earliest register; the input
-  ports took 3,118 (route8 3,186).
-  3,157 of the release's 7,260 serve the input ports (runs cts1 and cts2).
-  Most of that need is set by the port budgets, the derate between the
-  reference pin and the capture pin, and the flop's hold, and an earlier
-  input clock passes the rest to the macros' write data. Moving the input
-  registers' gate up the tree saved 6.2% of the hold buffers but left 1.5
-  ps of setup at global route and 79.4 ps of estimated skew at FF, so it
-  was not kept.
+  extraction of that choice were not run. Most of the input ports' need is
+  set by the port budgets, the derate between the reference pin and the
+  capture pin, and the flop's hold, and an earlier input clock passes the
+  rest to the macros' write data. Moving the input registers' gate up the
+  tree saved 6.2% of the hold buffers but left 1.5 ps of setup at global
+  route and 79.4 ps of estimated skew at FF, so it was not kept (runs cts1
+  and cts2).
 - The timing models are nominal on their setup and hold arcs, so the
   interface tolerance is 41 ps, and the check cannot tell the models of the
   database before the ECO round from the final ones (integration notes,
   Interface timing).
-- The release's six timing models list VDD and VSS as plain inputs. Main
-  writes them as supply pins, and its abstract check fails on the release's
-  models and passes on the views of route8, route9 and route10 (4 of 4).
-- The ECO round routes every signal net again (80 minutes in route7, 81 in
-  route8, 71 in route9, 75 in route10), because its incremental route
-  stopped on a pin without access point in route6. A probe of a round that
-  routes only the changed nets, on route9's routed database, met the same
-  stop (DRT-1231) in its first pass and used as much memory as a full route
-  (run record of route10).
+- The ECO round routes every signal net again (80 minutes in route7, 75 in
+  route10, 69 in route11), because its incremental route stopped on a
+  pin without access point in route6. A probe of a round that routes only
+  the changed nets, on route9's routed database, met the same stop
+  (DRT-1231) in its first pass and used as much memory as a full route (run
+  record of route10).
 
 ## Release
 
-Release 1.0 is described in the release notes (doc/release_notes.rst), and
-the hand-off views, their checks and the integration figures in the
-integration notes (doc/integration.rst).
+Releases 1.1 and 1.0 are described in the release notes
+(doc/release_notes.rst), and the hand-off views, their checks and the
+integration figures in the integration notes (doc/integration.rst).
 
 ## Layout of the repository
 
@@ -132,7 +108,7 @@ integration notes (doc/integration.rst).
 | model/ | the Python reference model |
 | tests/ | model tests; tests/cases/ the vectors that the model writes |
 | flow/ | OpenROAD-flow-scripts configuration, constraints by mode and Tcl hooks |
-| scripts/ | the ECO round, the views, the project's own checks and picture scripts |
+| scripts/ | the ECO round, the views, the project's own checks, the picture scripts and the sign-off excerpt of a run record |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review and release notes (reStructuredText) |
 | runs/ | run table, run records, pictures and report excerpts |
