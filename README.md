@@ -60,13 +60,15 @@ signoff/pending lists every miss that stands, with its figure.
   (`tb/gates/run.sh`) catches those against the specification's gating
   rule, but the sign-off bench may not look inside the design, so they stay
   survivors of the command's count. The command's proofs keep their CPU
-  limits at any patience (signoff/pending). `signoff run --release` fails on
+  limits at patience 40 as at 4 (signoff/pending). `signoff run --release` fails on
   this check alone.
 - Clock skew: 77.5 ps at SS on route10 and route11, inside the 80 ps limit
   and 2.5 ps over the aim of 75 ps (specification, Clock tree). The late
   end, a level-2 net of the row-fetch distribution gate that strings ten
-  leaf buffers over about 45 um, is not shown by the tree stage's estimate.
-  Moving every branch buffer that lies more than 20 um from the middle of
+  leaf buffers over about 45 um, is not shown by the tree stage's estimate:
+  extracted, its wire takes 58.7 ps at SS against 34.7 ps estimated, and 47
+  of its 113.5 um lie on M4, below the clock layers M5 to M7, where the
+  global router put them (run record of route11). Moving every branch buffer that lies more than 20 um from the middle of
   its loads to that middle raised the estimated skew from 65.8 to 87.3 ps
   (run record of route11), so it was not taken.
 - Hold buffers: 7,449 after the tree (release 1.0: 7,260), 1,045 at global
