@@ -589,7 +589,17 @@ show (run record of route9). Route10, built from the same placed and
 tree-stage databases, measured 327.6 ps and 77.5 ps at SS, 269.1 and 76.4 ps
 at TT and 240.7 and 77.5 ps at FF, 2.5 ps over the aimed skew at SS, with
 both ends where route9 had them (run record of route10). Route11, the clean
-build of release 1.1, wrote route10's final database bit for bit.
+build of release 1.1, wrote route10's final database bit for bit. Its late
+end, the row-fetch distribution gate's level-2 net, took 58.7 ps of wire
+at SS after extraction against 34.7 ps at the estimate, and 47 of its 113.5
+um lay on M4, below the clock layers M5 to M7. The stage's first global
+route keeps that net on M5 and M6; its repairs then route the nets they
+touch again, incrementally, and that route gave the net the signal layers
+(77.5 um of M4 guides). The global route stage now ends with a full global
+route of the repaired database (``flow/scripts/post_global_route.tcl``),
+whose guides the detailed router follows: on route10's tree-stage database
+it left that net 6.8 um of M4 guides, its pin stubs, with no overflow. It
+has not been through a full run (run record of route11).
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um

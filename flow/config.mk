@@ -109,6 +109,11 @@ export SLEW_MARGIN = 30
 # against the flow's own estimate.
 export HOLD_SLACK_MARGIN = 10
 
+# Global route
+# A full global route after the stage's repairs, so that clock nets that the
+# repairs rerouted incrementally keep the clock layers
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 

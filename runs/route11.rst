@@ -137,6 +137,23 @@ from 65.8 ps to 87.3 ps: the ungated register tree's branch buffers moved
 away from their parents' tapping points, and its leaves became the latest
 sinks (384.5 ps against 363.0). The change was not taken.
 
+*A full global route after the stage's repairs.* A scratch global route of
+route10's tree-stage database, with the constraints read and without the
+stage's repairs, kept the late net on M5 and M6 (71.8 and 53.0 um of
+guides, 6.8 um of M4 pin stubs), and a full global route of route10's
+repaired global-route database did the same. The stage's repairs route the
+nets that they touch again incrementally, and that route gave the net the
+signal layers. With ``flow/scripts/post_global_route.tcl`` (a full
+``global_route`` at the end of the stage, then the guide file written
+again), the global route stage on route10's tree-stage database at 8
+threads put in route10's 1,045 hold buffers, and the full route took 87 s
+with no overflow: the late net's M4 guides went from 77.5 um to its 6.8 um
+of pin stubs and its neighbour ``clknet_2_0__leaf_u_row_fetch.dist_gclk``'s
+from 29.1 to 16.5 um, while six other clock nets that drive no register
+kept 34 to 63 um of M4 guides, as in a first route. Main takes the step
+into the flow after release 1.1; its effect on the extracted tree is not
+known until a full run.
+
 Not run or not met
 ------------------
 

@@ -68,7 +68,10 @@ signoff/pending lists every miss that stands, with its figure.
   leaf buffers over about 45 um, is not shown by the tree stage's estimate:
   extracted, its wire takes 58.7 ps at SS against 34.7 ps estimated, and 47
   of its 113.5 um lie on M4, below the clock layers M5 to M7, where the
-  global router put them (run record of route11). Moving every branch buffer that lies more than 20 um from the middle of
+  global router's incremental route after the stage's repairs put them
+  (run record of route11). Main now ends the global route stage with a full
+  global route, which keeps that net on M5 and M6; it has not been through
+  a full run. Moving every branch buffer that lies more than 20 um from the middle of
   its loads to that middle raised the estimated skew from 65.8 to 87.3 ps
   (run record of route11), so it was not taken.
 - Hold buffers: 7,449 after the tree (release 1.0: 7,260), 1,045 at global
