@@ -484,7 +484,9 @@ Power grid
 ----------
 
 M1 and M2 carry the rails. M5 (0.12 um every 5.4 um) and M6 (0.288 um every
-5.4 um) carry straps over the cells and over the macros' M4 supply pins, M7
+5.4 um, VDD and VSS 2.7 um apart so that every gcell row keeps free M6
+tracks for the clock, see Clock tree) carry straps over the cells and over
+the macros' M4 supply pins, M7
 carries straps of 0.544 um every 21.6 um, and M8 and M9 form a mesh of 1.6 um
 straps every 10.8 um. The vias between M6 and M7 and between M8 and M9 use a
 wider cut pitch to keep their spacing rules. No signal is routed above M7.
@@ -598,8 +600,23 @@ touch again, incrementally, and that route gave the net the signal layers
 (77.5 um of M4 guides). The global route stage now ends with a full global
 route of the repaired database (``flow/scripts/post_global_route.tcl``),
 whose guides the detailed router follows: on route10's tree-stage database
-it left that net 6.8 um of M4 guides, its pin stubs, with no overflow. It
-has not been through a full run (run record of route11).
+it left that net 6.8 um of M4 guides, its pin stubs, with no overflow
+(run record of route11).
+
+Six other level nets (two of the gradient rows' read clock, two of the
+correction lanes', one of the SATD stage's and the ungated clock's first
+leaf net) kept 34 to 63 um of M4 guides in that full route. The global
+router's layer assignment moves a clock net below its layer range for the
+rest of the net as soon as one of its edges finds no free track on the
+range's only horizontal layer, M6, and the net then takes M4, which needs
+fewer vias from the pins. With the VDD and VSS straps of M6 side by side,
+nine of the 229 gcell rows had no free M6 track and eight had one. The M6
+straps now alternate every 2.7 um, which leaves every row two free tracks
+at least. On route11's tree-stage database with the grid rebuilt so, the
+global route stage (4 threads) left one such level net with M4 guides,
+55.9 um on a correction-lane net, and used 749 hold buffers against 1,045
+in the same stage at 8 threads on the old grid. Route12 is the first full
+run with both changes (run record of route12).
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um

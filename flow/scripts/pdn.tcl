@@ -15,7 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Straps over the cells and over the macros' M4 pins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The VDD and VSS straps of M6 alternate every 2.7 um. M6 is the only
+# horizontal layer among the clock layers M5 to M7, and the global router
+# puts a clock net on the signal layers for good once one of its edges finds
+# no free M6 track. With each pair side by side (0.096 um apart) the pair
+# covered nine of the 229 gcell rows of 0.57 um entirely and left one track
+# in eight more, and seven level nets of the tree took M4 guides; apart,
+# every row keeps two free tracks at least (run record of route12).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 
 # Mesh for the bumps

@@ -4,8 +4,9 @@
 # layers: in route10 the row-fetch distribution gate's level-2 net, on the
 # block's latest clock path, had 77.5 um of M4 guides below the clock layers
 # M5 to M7, and 47 um of M4 wire after detailed routing. A full global route
-# of the repaired database put that net on M5 and M6 (run record of route11);
-# some other clock nets keep M4 guides in a full route as well.
+# of the repaired database put that net on M5 and M6 (run record of route11).
+# Six other level nets kept M4 guides in a full route as well, where the M6
+# power straps left a gcell row no free track (pdn.tcl).
 # The detailed router reads the guides that this route saves in the database,
 # so the guide file is written again as well.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_full_reroute.rpt \
