@@ -618,6 +618,24 @@ global route stage (4 threads) left one such level net with M4 guides,
 in the same stage at 8 threads on the old grid. Route12 is the first full
 run with both changes (run record of route12).
 
+In route12 the late end moved to the ungated register tree. The builder had
+put a chain of eight delay buffers between the port and that tree's root,
+and its 753 registers spanned 292.7 to 344.5 ps extracted at SS, where no
+gated subtree ended later than 326.6 ps; with the input row registers'
+earliest at 266.8 ps that set 344.5 ps of insertion delay (5.5 ps inside
+the limit) and 77.7 ps of skew. After the leaves are gathered and before
+the gates are balanced, the last buffer of a delay chain is now bypassed,
+one at a time, while that lowers the register skew at the estimate by 2 ps
+or more (``flow/scripts/chain_trim.tcl``); chains above an SRAM clock pin
+stay for ``hold_sram_clock.tcl``. On route12's placement that bypasses one
+buffer ahead of the register tree (17.7 ps at the estimate): the tree
+stage's register skew at the estimate falls from 80.1 to 64.0 ps with the
+slow corner's derates (76.3 to 60.9 ps without them), the gate balance
+then needs one delay buffer instead of two, and hold repair puts in 6,539
+buffers after the tree and 977 at global route, against route12's 6,437
+and 474, with no setup miss at either stage (4 threads). It has not been
+through a full run.
+
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
 from the macros, so the SRAMs became the latest sinks and hold repair ran

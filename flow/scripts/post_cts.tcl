@@ -5,6 +5,10 @@ source $::env(CLOCK_LEAVES_TCL)
 # Scan chains follow the clock leaves, which leaves fewer hops for hold repair
 source $::env(SCAN_REORDER_TCL)
 
+# Delay chains ahead of the block's late end are shortened where the skew
+# gains
+source [file join [file dirname [info script]] chain_trim.tcl]
+
 # Clock gates whose registers lie well below the median get delay buffers
 source $::env(GATE_BALANCE_TCL)
 
