@@ -58,6 +58,14 @@ foreach inst [$block getInsts] {
   set status_before([$inst getName]) [$inst getPlacementStatus]
 }
 
+# Every cell and net that the round adds from here on is routed by the
+# incremental global route. In route12 the slew step ran ahead of this, and
+# five of its new nets that no later repair touched got no guide; the
+# detailed router left them open and the round stopped at its routing check
+# (FLW-9242, run record of route12).
+remove_fillers
+global_route -start_incremental
+
 # A scan output whose last flop also feeds logic gets a buffer at the port,
 # so that the port drives no logic net of its own
 foreach bterm [$block getBTerms] {
@@ -93,8 +101,6 @@ global_connect
 source [file join [file dirname [info script]] eco_slew.tcl]
 
 # Repair
-remove_fillers
-global_route -start_incremental
 # Slews here are the extracted ones, so the margin is small
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
