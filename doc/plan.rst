@@ -689,15 +689,24 @@ extraction shows. In route9 the scan enable of the tree builder's clone of
 the write gate's clock gate, 130 um from the rest of its net, read 221 ps at
 the placement estimate and 411 ps extracted (route8: 236 ps on the same
 placement), and sign-off failed ``electrical`` on it. Before its repairs the
-round now puts a buffer halfway between the driver and every input pin over
-its slew limit on the extraction, and moves to it the loads of that net that
-lie nearer to it than to the driver. In route10, the first full run with the
-step, that was one BUFx6f, after which the pin read 58 ps extracted at SS
-and every slew item of sign-off passed (worst 263 ps at SS; run record of
-route10). A probe on route9's routed database that took up only the changed
-nets' wires met DRT-1231 again in its first pass, at a scan input pin, with
-the same memory as a full route (run record of route10), so the round still
-routes every signal net.
+round now puts one buffer on each net with a pin over its slew limit on the
+extraction, halfway between the driver and the middle of the pins over the
+limit (of all its loads when only the driver's output is over), and moves
+to it the loads of that net that lie nearer to it than to the driver
+(``flow/scripts/eco_slew.tcl``). In route10 that was one BUFx6f, after
+which the pin read 58 ps extracted at SS and every slew item of sign-off
+passed (worst 263 ps at SS; run record of route10). Route12 had 15 pins over
+the limit on three nets; the step then buffered one pin at a time, and its
+13 buffers formed a chain on one net. The round also began its incremental
+global route only after that step, so five of the chain's nets, which no
+later repair touched, got no guide, the detailed router left them open, and
+the round stopped at its routing check (run record of route12). The
+incremental route now begins before any edit of the round, and on route12's
+database every net then has a guide; the step puts in three buffers there.
+Probes on route9's and route11's routed databases that took up only the
+changed nets' wires met DRT-1231 again at pins that no change touched, with
+the memory of a full route (run records of route10 and route12), so the
+round still routes every signal net.
 
 Verification
 ------------

@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Main after release 1.1
+----------------------
+
+No release has been cut after 1.1. Main at commit 88f1ded went through one
+clean build, run route12 (run record of route12): with the M6 power straps
+apart, its hold repair put in 6,437 buffers after the tree and 474 at
+global route (release 1.1: 7,449 and 1,045), but its tree's insertion delay
+came within 5.5 ps of the limit at SS, and its ECO round stopped on nets
+that its slew step had added before the round's global route began, so the
+build has no final database. Main since then fixes the round and shortens
+the tree builder's delay chain ahead of the late subtree; those changes
+have been through stage runs only.
+
 Release 1.1
 -----------
 

@@ -40,6 +40,10 @@ route10   GDS, ECO,   +20.6      0         +6.6        0                0       
 route11   GDS, ECO,   +20.6      0         +6.6        0                0           60,850      9,139         route11
           sign-off,
           tag v1.1
+route12   detailed    +34.4      0         -8.0        0                0           59,060      8,995         route12
+          routing;
+          ECO
+          stopped
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -68,4 +72,8 @@ are scratch runs from route7's placed database with a change to the clock
 tree; their slack after the tree is on estimated parasitics, one corner a
 session. The figures of route8 to route11 are sign-off's on the final
 database after their ECO rounds, in both modes; route11, the clean build of
-release 1.1, wrote route10's final database bit for bit.
+release 1.1, wrote route10's final database bit for bit. route12 stopped
+in its ECO round and has no sign-off run: its slack is the round's own
+timing on the sign-off extraction of the routed database before the
+round's repairs (both corners on the SS SPEF), and its cells and area are
+the flow's final report of that database.

@@ -10,10 +10,11 @@
 # halfway between its driver and the middle of its pins over the limit (of
 # all its loads, when only the driver's own output is over), and the buffer
 # takes over the loads that lie nearer to it than to the driver. In route12
-# fourteen pins of u_row_fetch.in_row_q[75], an INVx1 output with 26 loads,
-# were over the limit together; taken one pin at a time, each buffer went
-# onto the net that the one before it had split off, and the 13 buffers
-# formed a chain (run record of route12).
+# all 13 loads of one repair buffer's net were over the limit together;
+# taken one pin at a time, each buffer went onto the net that the one before
+# it had split off, and the 13 buffers formed a chain, while two INVx1
+# outputs over the limit, each with one distant load, were left to the
+# report (run record of route12).
 #
 # With ::eco_slew_dry_run set to 1 the nets are listed and nothing changes.
 # Clock nets and nets without a driving cell are left to the report.

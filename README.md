@@ -32,6 +32,15 @@ tree at every corner, final layout, abstract, interface, four-state and scan
 shift. Release 1.0 (commit a2c9b0b, tag `v1.0`, runs route7 and release1) is
 described in the release notes with what changed since.
 
+Main has moved on from release 1.1 in the flow: a full global route after
+the global route stage's repairs, M6 power straps that leave every gcell row
+free tracks for the clock, a delay chain step in the tree stage, and an ECO
+round that buffers each net over its slew limit once and routes every net
+it adds. Run route12, the clean build of the first two, routed the block
+with no marker and then stopped in its ECO round on nets left unrouted; the
+cause and its fix are in its run record. The last two changes have been
+checked by stage runs only, and no full run has yet been made of main.
+
 | target | specification | measured on route11 |
 |---|---|---|
 | core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +20.6 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgx2[12]`) |
@@ -63,19 +72,22 @@ signoff/pending lists every miss that stands, with its figure.
   limits at patience 40 as at 4 (signoff/pending). `signoff run --release` fails on
   this check alone.
 - Clock skew: 77.5 ps at SS on route10 and route11, inside the 80 ps limit
-  and 2.5 ps over the aim of 75 ps (specification, Clock tree). The late
-  end, a level-2 net of the row-fetch distribution gate that strings ten
-  leaf buffers over about 45 um, is not shown by the tree stage's estimate:
-  extracted, its wire takes 58.7 ps at SS against 34.7 ps estimated, and 47
-  of its 113.5 um lie on M4, below the clock layers M5 to M7, where the
-  global router's incremental route after the stage's repairs put them
-  (run record of route11). Main now ends the global route stage with a full
-  global route, which keeps that net on M5 and M6; it has not been through
-  a full run. Moving every branch buffer that lies more than 20 um from the middle of
-  its loads to that middle raised the estimated skew from 65.8 to 87.3 ps
-  (run record of route11), so it was not taken.
+  and 2.5 ps over the aim of 75 ps (specification, Clock tree). Their late
+  end, a level-2 net of the row-fetch distribution gate, had 47 of its 113.5
+  um of wire on M4, below the clock layers M5 to M7 (run record of route11).
+  On route12's placement the clock nets keep their layers, but the late
+  end is the ungated register tree behind an eight-buffer delay chain:
+  77.7 ps of skew and 344.5 ps of insertion delay at SS before the ECO
+  round, 5.5 ps inside the 350 ps limit (run record of route12). The tree
+  stage now bypasses a delay chain's last buffer where the estimated skew
+  gains (80.1 to 64.0 ps on route12's placement); that has not been through
+  a full run. Moving every branch buffer that lies more than 20 um from the
+  middle of its loads to that middle raised the estimated skew from 65.8 to
+  87.3 ps (run record of route11), so it was not taken.
 - Hold buffers: 7,449 after the tree (release 1.0: 7,260), 1,045 at global
-  route and 106 in the ECO round. Sorted by `scripts/hold_classes.tcl`, the
+  route and 106 in the ECO round; route12, with the M6 straps apart, 6,437
+  and 474 before its round, and the delay chain step 6,539 and 977 on
+  route12's placement (stage runs). Sorted by `scripts/hold_classes.tcl`, the
   SRAM inputs take 3,251 of those after the tree (route8 2,319), since the
   SRAM clock pins now stay above the earliest register, and the input ports
   3,118. The tree stage alone with no guard on the SRAM clock pins put in
@@ -92,11 +104,16 @@ signoff/pending lists every miss that stands, with its figure.
   database before the ECO round from the final ones (integration notes,
   Interface timing).
 - The ECO round routes every signal net again (80 minutes in route7, 75 in
-  route10, 69 in route11), because its incremental route stopped on a
-  pin without access point in route6. A probe of a round that routes only
-  the changed nets, on route9's routed database, met the same stop
-  (DRT-1231) in its first pass and used as much memory as a full route (run
-  record of route10).
+  route10, 69 in route11, 82 in route12), because its incremental route
+  stopped on a pin without access point in route6. Probes of a round that
+  routes only the changed nets, on route9's and route11's routed databases,
+  met the same stop (DRT-1231) at pins that no change touched and used as
+  much memory as a full route (run records of route10 and route12).
+- Route12's ECO round stopped on five nets without a global route guide,
+  made by its slew step before the round's incremental global route began.
+  Main begins that route before any edit, and the slew step puts one buffer
+  on each net over its limit; both are checked on route12's database up to
+  the round's global route, not in a full run (run record of route12).
 
 ## Release
 
