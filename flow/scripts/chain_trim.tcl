@@ -27,57 +27,8 @@
 set chain_trim_gain 2.0
 set chain_trim_dry [expr { [info exists ::chain_trim_dry_run] && $::chain_trim_dry_run }]
 
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc chain_trim_is_flop { inst } {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-# Register and SRAM clock pins below a net, through buffers, inverters and
-# clock gates
-proc chain_trim_sinks { net } {
-  set pins {}
-  set nets [list $net]
-  set seen 0
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [chain_trim_is_flop $inst] || $master eq "fakeram7_64x256" } {
-        # as the timer prints it, without the database's escapes
-        lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-      } elseif { [regexp {^(BUF|INV|CKINV)} $master] } {
-        set out [$inst findITerm Y]
-        if { $out != "NULL" && [$out getNet] != "NULL" } {
-          lappend nets [$out getNet]
-        }
-      } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
-        set out [$inst findITerm GCLK]
-        if { $out != "NULL" && [$out getNet] != "NULL" } {
-          lappend nets [$out getNet]
-        }
-      }
-    }
-    if { [incr seen] > 100000 } {
-      utl::error FLW 9281 "chain_trim: the tree below [$net getName] does not end"
-    }
-  }
-  return $pins
-}
-
-proc chain_trim_arrival { pin } {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  if { ![string is double -strict $arrival] || [string match -nocase *inf $arrival] } {
-    return ""
-  }
-  return $arrival
-}
+source [file join [file dirname [info script]] clock_util.tcl]
+set block [clock_util_timed_block]
 
 # Every register clock pin of clk with its arrival, SRAMs left out
 set chain_trim_arrival [dict create]
@@ -104,8 +55,8 @@ set chain_trim_delay [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match delaybuf_* $name] } {
-    set in [chain_trim_arrival $name/A]
-    set out [chain_trim_arrival $name/Y]
+    set in [clock_util_arrival $name/A]
+    set out [clock_util_arrival $name/Y]
     if { $in ne "" && $out ne "" } {
       dict set chain_trim_delay $name [expr { $out - $in }]
     }
@@ -151,7 +102,7 @@ while { $chain_trim_changed } {
     # A chain above an SRAM clock pin is left to hold_sram_clock.tcl
     set below {}
     set macro 0
-    foreach pin [chain_trim_sinks $net] {
+    foreach pin [clock_util_sinks $net {^(BUF|INV|CKINV)} 1 1 1] {
       if { [string match */clk $pin] } {
         set macro 1
       } elseif { [dict exists $chain_trim_arrival $pin] } {
@@ -175,15 +126,7 @@ while { $chain_trim_changed } {
     if { $chain_trim_dry } {
       continue
     }
-    set upstream [[$buffer findITerm A] getNet]
-    foreach load [$net getITerms] {
-      if { [$load isInputSignal] } {
-        $load disconnect
-        $load connect $upstream
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    clock_util_bypass $buffer
     set chain_trim_arrival $trial
     set skew $after
     incr chain_trim_removed
@@ -194,7 +137,7 @@ while { $chain_trim_changed } {
 estimate_parasitics -placement
 set chain_trim_now [dict create]
 dict for {pin arrival} $chain_trim_arrival {
-  set now [chain_trim_arrival $pin]
+  set now [clock_util_arrival $pin]
   if { $now ne "" } {
     dict set chain_trim_now $pin $now
   }

@@ -30,56 +30,15 @@ set gate_balance_buffer BUFx16f_ASAP7_75t_SL
 set gate_balance_most 3
 set gate_balance_dry [expr { [info exists ::gate_balance_dry_run] && $::gate_balance_dry_run }]
 
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc gate_balance_is_flop { inst } {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-# Register clock pins below a clock net, through clock buffers only
-proc gate_balance_sinks { net } {
-  set pins {}
-  set nets [list $net]
-  set seen 0
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [gate_balance_is_flop $inst] } {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif { [regexp {^BUF} [[$inst getMaster] getName]] } {
-        set out [$inst findITerm Y]
-        if { $out != "NULL" && [$out getNet] != "NULL" } {
-          lappend nets [$out getNet]
-        }
-      }
-    }
-    if { [incr seen] > 100000 } {
-      utl::error FLW 9271 "gate_balance: the tree below [$net getName] does not end"
-    }
-  }
-  return $pins
-}
-
-proc gate_balance_arrival { pin } {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  if { ![string is double -strict $arrival] || [string match -nocase *inf $arrival] } {
-    return ""
-  }
-  return $arrival
-}
+source [file join [file dirname [info script]] clock_util.tcl]
+set block [clock_util_timed_block]
 
 # Earliest and latest arrival of a list of pins, {} when none is timed
 proc gate_balance_span { pins } {
   set least ""
   set most ""
   foreach pin $pins {
-    set arrival [gate_balance_arrival $pin]
+    set arrival [clock_util_arrival $pin]
     if { $arrival eq "" } {
       continue
     }
@@ -127,7 +86,7 @@ foreach gate [lsort [lmap inst [$block getInsts] { $inst getName }]] {
   if { $gclk == "NULL" || [$gclk getNet] == "NULL" || $clk == "NULL" || [$clk getNet] == "NULL" } {
     continue
   }
-  set sinks [gate_balance_sinks [$gclk getNet]]
+  set sinks [clock_util_sinks [$gclk getNet] {^BUF} 0 0 0]
   set span [gate_balance_span $sinks]
   if { [llength $span] == 0 } {
     puts "gate_balance: $gate has no timed register below it"

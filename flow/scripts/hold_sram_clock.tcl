@@ -8,6 +8,8 @@
 # keep the skew of the tree. The paths into and out of the macros have more
 # than 300 ps of setup slack, so the earlier clock costs no setup.
 
+source [file join [file dirname [info script]] clock_util.tcl]
+
 set block [ord::get_db_block]
 set guard 0.0
 if {[info exists ::env(HOLD_SRAM_GUARD_PS)]} {
@@ -98,14 +100,7 @@ while {$sram_bypassed} {
       set lowest [tcl::mathfunc::min {*}[lmap macro $macros_below { dict get $sram_arrival $macro }]]
       set upstream [[$buffer findITerm A] getNet]
       if {$lowest - $delay >= $floor} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            $load disconnect
-            $load connect $upstream
-          }
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        clock_util_bypass $buffer
         foreach macro $macros_below {
           dict set sram_arrival $macro [expr {[dict get $sram_arrival $macro] - $delay}]
         }
