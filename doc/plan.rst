@@ -633,8 +633,24 @@ stage's register skew at the estimate falls from 80.1 to 64.0 ps with the
 slow corner's derates (76.3 to 60.9 ps without them), the gate balance
 then needs one delay buffer instead of two, and hold repair puts in 6,539
 buffers after the tree and 977 at global route, against route12's 6,437
-and 474, with no setup miss at either stage (4 threads). It has not been
-through a full run.
+and 474, with no setup miss at either stage (4 threads). Route13, the
+first full run with it, measured 65.0 ps of skew and 332.6 ps of
+insertion delay at SS on the extraction before its ECO round (run record
+of route13).
+
+The builder also hangs a few registers straight on a branch, a net that
+drives clock buffers: in route13 four registers of the ungated tree sat on
+level-3 nets with six to eight ``BUFx16f`` loads each, and one of them,
+the core reset synchronizer's second stage at the far end of its branch,
+read 75.4 ps of clock pin slew at TT, over the 60 ps limit, so sign-off
+failed ``clocks``. Such a register now moves to the nearest leaf of the
+same root within 30 um, however near its own median, a branch is never a
+target, and the branch buffer stays where the builder put it
+(``flow/scripts/clock_leaves.tcl``). On route13's placement three of the
+four move and one, ``u_row_fetch.parity_event`` (34.2 ps at TT in route13),
+has no leaf within 30 um and stays; the stage's register skew at the
+estimate reads 63.0 ps and hold repair puts in 6,535 buffers (tree stage
+at 4 threads). That has not been through a full run.
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
@@ -663,7 +679,8 @@ ended over the 320 ps slew limit at SS, and 17 hold endpoints short by up to
 15 ps at FF. The final database is therefore the result of one ECO round on
 the routed one (``make eco``). The sign-off command extracts the routed
 database, and ``scripts/eco.sh`` reads that SPEF for both corners, repairs
-slew with a 5% margin and hold with a 10 ps margin, and places only the new
+slew with a 5% margin, hold with a 10 ps margin and setup with a 15 ps
+margin, and places only the new
 and resized cells. It also buffers any scan output whose net feeds logic,
 which the stitching step already prevents, so on a clean run it reports
 none. The flow's final report and GDS steps then write the ``eco`` variant.
@@ -682,6 +699,14 @@ wire is drawn anew, short paths move by a few ps, and the hold margin is 10
 ps rather than 5 (139 endpoints on route6's database, against 19). Every
 stage, the round and the sign-off runs use the Makefile's one thread count
 (``NUM_CORES`` = 12), because the router's result depends on it.
+
+Setup is repaired to a 15 ps margin on the same extraction. Route13's
+routed database read +4.5 ps at SS before the round (``u_corr.row_close``
+to ``u_corr.sgy2[12]``), which a repair without a margin left alone; the
+reroute then gave +10.6 ps at sign-off. On that database a copy of the
+round stopped after its repairs takes the path to +21.3 ps with one
+threshold voltage swap and no new cell. That has not been through a full
+run.
 
 The round's ``repair_design`` sizes and buffers by an estimate, and on the
 routed database it has none, so it cannot act on a slew that only the

@@ -2,7 +2,8 @@
 # ECO round on a routed run: repair with the sign-off extraction, route the
 # touched nets, then the flow's final report and GDS in the eco variant
 # usage: scripts/eco.sh WORK_HOME SPEF [HOLD_MARGIN_PS [SLEW_MARGIN_PERCENT]]
-# Environment: NUM_CORES (the Makefile passes its own), FLOW_HOME
+# Environment: NUM_CORES (the Makefile passes its own), FLOW_HOME,
+# ECO_SETUP_MARGIN (ps, default 15)
 
 cd "$(dirname "$0")/.." || exit 1
 if [ $# -lt 2 ]; then
@@ -32,9 +33,13 @@ rm -rf "$work/results/asap7/bdof_satd/eco" "$work/logs/asap7/bdof_satd/eco" \
 
 # Hold is repaired to 10 ps: every signal net is routed again after the
 # repair, which moves short paths by a few ps, and the block's hold is read
-# again at the top with its neighbours' timing.
+# again at the top with its neighbours' timing. Setup is repaired to 15 ps
+# for the same reason: route13's routed database read +4.5 ps on the
+# extraction, which a round without a setup margin leaves alone; with 15 ps
+# one threshold voltage swap takes it to +21.3 ps (a copy of route13's round
+# stopped after its repairs).
 ECO_SOURCE=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_SPEF=$spef \
-ECO_HOLD_MARGIN=${3:-10} ECO_SLEW_MARGIN=${4:-5} \
+ECO_HOLD_MARGIN=${3:-10} ECO_SLEW_MARGIN=${4:-5} ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-15} \
   orfs run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1
 orfs do-6_report do-gds || exit 1
 # The ECO adds buffers on some scan hops but keeps each chain's flops in order

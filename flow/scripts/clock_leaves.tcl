@@ -65,6 +65,16 @@ proc leaf_xy { iterm } {
   return [list $x $y]
 }
 
+proc leaf_buffer_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [leaf_is_buffer [$iterm getInst]] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc leaf_median { values } {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr { [llength $sorted] / 2 }]]
@@ -130,6 +140,18 @@ foreach net $leaf_nets {
   set leaf_count([$net getName]) [llength [leaf_sinks $net]]
 }
 
+# Registers on a branch, a net that also drives two or more clock buffers,
+# move to the nearest leaf as well, however near their own median. The
+# tree builder hangs a few registers there (route13: four of the ungated
+# register tree's level-3 nets, each with six to eight BUFx16f loads), and
+# such a register sees the branch's slow edge: 75.4 ps at TT at
+# u_core_reset.u_sync.stage_q[1], over the 60 ps clock pin limit. A branch
+# is never a target, and its buffer stays where the builder put it.
+array unset leaf_is_branch
+foreach net $leaf_nets {
+  set leaf_is_branch([$net getName]) [expr { [llength [leaf_buffer_loads $net]] > 1 }]
+}
+
 # Moves
 set moved 0
 set stranded 0
@@ -144,14 +166,14 @@ foreach net $leaf_nets {
     }
     lassign [leaf_xy $iterm] x y
     set reach [expr { (abs($x - $cx) + abs($y - $cy)) / $dbu }]
-    if { $reach <= $leaf_reach } {
+    if { $reach <= $leaf_reach && !$leaf_is_branch($name) } {
       continue
     }
     set best ""
-    set best_reach $reach
+    set best_reach [expr { $leaf_is_branch($name) ? 1e30 : $reach }]
     foreach other $leaves_of_root($leaf_root_of($name)) {
       set other_name [$other getName]
-      if { $other_name == $name || $leaf_count($other_name) >= $leaf_capacity } {
+      if { $other_name == $name || $leaf_is_branch($other_name) || $leaf_count($other_name) >= $leaf_capacity } {
         continue
       }
       lassign $leaf_centre_of($other_name) ox oy
@@ -163,8 +185,9 @@ foreach net $leaf_nets {
     }
     if { $best == "" || $best_reach > $leaf_reach } {
       incr stranded
-      puts [format "clock_leaves: %s stays on %s, %.1f um from its median, no leaf of %s within %.0f um" \
-        [$inst getName] $name $reach $leaf_root_of($name) $leaf_reach]
+      puts [format "clock_leaves: %s stays on %s, %.1f um from its median, no leaf of %s within %.0f um%s" \
+        [$inst getName] $name $reach $leaf_root_of($name) $leaf_reach \
+        [expr { $leaf_is_branch($name) ? ", on a branch" : "" }]]
       continue
     }
     puts [format "clock_leaves: %s from %s (%.1f um) to %s (%.1f um)" \
@@ -172,7 +195,9 @@ foreach net $leaf_nets {
     incr moved
     incr leaf_count($name) -1
     incr leaf_count([$best getName])
-    set changed($name) $net
+    if { !$leaf_is_branch($name) } {
+      set changed($name) $net
+    }
     set changed([$best getName]) $best
     if { !$leaf_dry_run } {
       $iterm disconnect
@@ -216,16 +241,6 @@ proc leaf_depth { net } {
     set net [[[$driver getInst] findITerm A] getNet]
     incr depth
   }
-}
-
-proc leaf_buffer_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [leaf_is_buffer [$iterm getInst]] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 # Branches: clock nets driven by a buffer with more than one clock buffer load

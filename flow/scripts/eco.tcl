@@ -104,7 +104,7 @@ source [file join [file dirname [info script]] eco_slew.tcl]
 # Slews here are the extracted ones, so the margin is small
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -verbose -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose -skip_last_gasp
 
 # Only new and resized cells are legalized
 set moved {}
