@@ -643,14 +643,17 @@ drives clock buffers: in route13 four registers of the ungated tree sat on
 level-3 nets with six to eight ``BUFx16f`` loads each, and one of them,
 the core reset synchronizer's second stage at the far end of its branch,
 read 75.4 ps of clock pin slew at TT, over the 60 ps limit, so sign-off
-failed ``clocks``. Such a register now moves to the nearest leaf of the
+failed ``clocks``. The global router takes a clock net with a register pin
+for a leaf and routes it on the signal layers, so those branches lay on M2
+to M4 and their leaf buffers read 69 to 92 ps. Such a register now moves to the nearest leaf of the
 same root within 30 um, however near its own median, a branch is never a
 target, and the branch buffer stays where the builder put it
 (``flow/scripts/clock_leaves.tcl``). On route13's placement three of the
 four move and one, ``u_row_fetch.parity_event`` (34.2 ps at TT in route13),
 has no leaf within 30 um and stays; the stage's register skew at the
 estimate reads 63.0 ps and hold repair puts in 6,535 buffers (tree stage
-at 4 threads). That has not been through a full run.
+at 4 threads), and at global route the three branches that lost their
+register have guides on M5 and M6. That has not been through a full run.
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um

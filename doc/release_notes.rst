@@ -10,9 +10,16 @@ apart, its hold repair put in 6,437 buffers after the tree and 474 at
 global route (release 1.1: 7,449 and 1,045), but its tree's insertion delay
 came within 5.5 ps of the limit at SS, and its ECO round stopped on nets
 that its slew step had added before the round's global route began, so the
-build has no final database. Main since then fixes the round and shortens
-the tree builder's delay chain ahead of the late subtree; those changes
-have been through stage runs only.
+build has no final database. Main at commit 8d2711c fixes the round and
+shortens the tree builder's delay chain ahead of the late subtree, and went
+through one clean build, run route13 (run record of route13): the round
+completed, the clock tree measured 333.4 ps and 65.6 ps at SS (release 1.1:
+327.6 ps and 77.5 ps), every project check passed, but sign-off failed
+``clocks`` on one register clock pin that the tree builder had hung on a
+clock branch (75.4 ps at TT against 60 ps), and setup slack was +10.6 ps
+(release 1.1: +20.6 ps), so no release was cut from it. Main since then
+moves registers off clock branches in the tree stage and repairs setup to
+15 ps in the ECO round; those changes have been through stage runs only.
 
 Release 1.1
 -----------

@@ -44,6 +44,10 @@ route12   detailed    +34.4      0         -8.0        0                0       
           routing;
           ECO
           stopped
+route13   GDS, ECO,   +10.6      0         +8.1        0                0           59,881      9,056         route13
+          sign-off
+          (clocks
+          fails)
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold
@@ -76,4 +80,6 @@ release 1.1, wrote route10's final database bit for bit. route12 stopped
 in its ECO round and has no sign-off run: its slack is the round's own
 timing on the sign-off extraction of the routed database before the
 round's repairs (both corners on the SS SPEF), and its cells and area are
-the flow's final report of that database.
+the flow's final report of that database. route13's figures are sign-off's on
+the final database after its ECO round, in both modes; its sign-off failed
+``clocks`` on one clock pin slew at TT.

@@ -36,10 +36,16 @@ Main has moved on from release 1.1 in the flow: a full global route after
 the global route stage's repairs, M6 power straps that leave every gcell row
 free tracks for the clock, a delay chain step in the tree stage, and an ECO
 round that buffers each net over its slew limit once and routes every net
-it adds. Run route12, the clean build of the first two, routed the block
-with no marker and then stopped in its ECO round on nets left unrouted; the
-cause and its fix are in its run record. The last two changes have been
-checked by stage runs only, and no full run has yet been made of main.
+it adds. Run route13, one `make signoff` of commit 8d2711c from a clean
+checkout with `make release` beside it, built all of them through to
+sign-off: its clock tree has the lowest skew so far (65.6 ps at SS,
+inside the 75 ps aim, with 333.4 ps of insertion delay), but sign-off
+**fails** `clocks` on one register clock pin hung on a branch of the tree
+(75.4 ps at TT against 60 ps), setup slack is +10.6 ps, and the mutant
+count stays open, so route13 is no release (run record of route13). Main
+now moves registers off clock branches in the tree stage and repairs setup
+to 15 ps in the ECO round; those two changes have been checked by stage
+runs only.
 
 | target | specification | measured on route11 |
 |---|---|---|
@@ -71,23 +77,28 @@ signoff/pending lists every miss that stands, with its figure.
   survivors of the command's count. The command's proofs keep their CPU
   limits at patience 40 as at 4 (signoff/pending). `signoff run --release` fails on
   this check alone.
-- Clock skew: 77.5 ps at SS on route10 and route11, inside the 80 ps limit
-  and 2.5 ps over the aim of 75 ps (specification, Clock tree). Their late
-  end, a level-2 net of the row-fetch distribution gate, had 47 of its 113.5
-  um of wire on M4, below the clock layers M5 to M7 (run record of route11).
-  On route12's placement the clock nets keep their layers, but the late
-  end is the ungated register tree behind an eight-buffer delay chain:
-  77.7 ps of skew and 344.5 ps of insertion delay at SS before the ECO
-  round, 5.5 ps inside the 350 ps limit (run record of route12). The tree
-  stage now bypasses a delay chain's last buffer where the estimated skew
-  gains (80.1 to 64.0 ps on route12's placement); that has not been through
-  a full run. Moving every branch buffer that lies more than 20 um from the
-  middle of its loads to that middle raised the estimated skew from 65.8 to
-  87.3 ps (run record of route11), so it was not taken.
+- Clock pin slew: route13's sign-off failed `clocks` at the core reset
+  synchronizer's second stage, 75.4 ps at TT against 60 ps. The tree
+  builder hung that register on a level-3 net of the ungated register tree
+  with eight `BUFx16f` loads, 30 um from its driver, and the global router,
+  which takes a clock net with a register pin for a leaf, routed that net on
+  M2 to M4; three more registers sat on such nets. The tree stage now moves a register on a branch to the
+  nearest leaf within 30 um; on route13's placement three of the four move
+  and `u_row_fetch.parity_event` (34.2 ps at TT in route13), with no leaf
+  within 30 um, stays. Not yet through a full run (run record of route13).
+- Clock skew and insertion delay: route13 measured 65.6 ps and 333.4 ps at
+  SS after the delay chain step (route10 and route11: 77.5 ps and 327.6 ps,
+  2.5 ps over the 75 ps aim; run record of route13).
+- Setup: +10.6 ps at SS in route13 (release 1.1: +20.6 ps), on the
+  `u_corr.row_close` to `u_corr.sgy2` paths. The ECO round's setup repair
+  had no margin and left the +4.5 ps that the routed database read; the
+  round now repairs to 15 ps, which on route13's database takes the path to
+  +21.3 ps with one threshold voltage swap (copy of the round stopped after
+  its repairs, not a full run).
 - Hold buffers: 7,449 after the tree (release 1.0: 7,260), 1,045 at global
   route and 106 in the ECO round; route12, with the M6 straps apart, 6,437
-  and 474 before its round, and the delay chain step 6,539 and 977 on
-  route12's placement (stage runs). Sorted by `scripts/hold_classes.tcl`, the
+  and 474 before its round; route13, with the delay chain step, 6,539, 977
+  and 211. Sorted by `scripts/hold_classes.tcl`, the
   SRAM inputs take 3,251 of those after the tree (route8 2,319), since the
   SRAM clock pins now stay above the earliest register, and the input ports
   3,118. The tree stage alone with no guard on the SRAM clock pins put in
@@ -104,16 +115,17 @@ signoff/pending lists every miss that stands, with its figure.
   database before the ECO round from the final ones (integration notes,
   Interface timing).
 - The ECO round routes every signal net again (80 minutes in route7, 75 in
-  route10, 69 in route11, 82 in route12), because its incremental route
+  route10, 69 in route11, 82 in route12, 77 in route13), because its incremental route
   stopped on a pin without access point in route6. Probes of a round that
   routes only the changed nets, on route9's and route11's routed databases,
   met the same stop (DRT-1231) at pins that no change touched and used as
   much memory as a full route (run records of route10 and route12).
 - Route12's ECO round stopped on five nets without a global route guide,
   made by its slew step before the round's incremental global route began.
-  Main begins that route before any edit, and the slew step puts one buffer
-  on each net over its limit; both are checked on route12's database up to
-  the round's global route, not in a full run (run record of route12).
+  Main begins that route before any edit and puts one slew buffer on each
+  net over its limit; route13's round, the first full run of both, put in
+  two such buffers and routed every net (run records of route12 and
+  route13).
 
 ## Release
 
