@@ -134,14 +134,14 @@ are entered at the end of the table. The covering test or run is named for each.
    - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 43 to 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
    - serious
    - The early end was the cause that the tree stage can see: the write gate's 320 registers hung without the delay buffers its clone had. Every clock gate whose earliest register lies more than 25 ps below the median at the estimate gets a delay buffer ahead of its clock pin (``flow/scripts/gate_balance.tcl``), and the SRAM chains stop 15 ps above the earliest register. A re-centred or split level-2 net was not taken: of 121 branch nets with two or more buffer loads, many sit off their loads' median by design, at the tapping point of their parent. Moving every branch buffer that lies more than 20 um from the middle of its loads to that middle raised the skew at the tree stage's estimate from 65.8 to 87.3 ps (run record of route11).
-   - ``scripts/check_clock_tree.sh`` on runs route9, route10 and route11 (all pass at the six corner and mode runs; route10 and route11, one database: 327.6 / 77.5 ps at SS, 269.1 / 76.4 at TT, 240.7 / 77.5 at FF); run route8 failed all six; route12's routed database before its stopped ECO round, at SS in func: 344.5 / 77.7 ps, the late end the ungated register tree behind an eight-buffer delay chain, which ``flow/scripts/chain_trim.tcl`` now shortens (run route13, the first full run with it: 333.4 / 65.6 ps at SS, 273.2 / 61.1 at TT, 246.1 / 64.5 at FF; run record of route13)
+   - ``scripts/check_clock_tree.sh`` on runs route9, route10 and route11 (all pass at the six corner and mode runs; route10 and route11, one database: 327.6 / 77.5 ps at SS, 269.1 / 76.4 at TT, 240.7 / 77.5 at FF); run route8 failed all six; route12's routed database before its stopped ECO round, at SS in func: 344.5 / 77.7 ps, the late end the ungated register tree behind an eight-buffer delay chain, which ``flow/scripts/chain_trim.tcl`` now shortens (run route13, the first full run with it: 333.4 / 65.6 ps at SS, 273.2 / 61.1 at TT, 246.1 / 64.5 at FF; run record of route13); run route14, the build of release 1.2: 331.7 / 68.2 ps at SS, 263.0 / 54.8 at TT, 233.1 / 52.9 at FF, all six pass (run record of route14)
  * - DR25
    - The ECO round's ``repair_design`` has no estimate on the routed database (``EST-0027``), so a slew that only the extraction shows is left: in route9 the scan enable of the clock gate clone of the write gate, 130 um from the rest of its net, read 221 ps estimated and 411 ps extracted, and sign-off failed ``electrical`` on it (391.5 ps at SS against 320).
    - serious
    - Before its repairs the round puts one buffer on each net with a pin over its slew limit on the extraction, halfway from its driver to the middle of those pins (``flow/scripts/eco_slew.tcl``), inside the round's incremental global route. Taken a pin at a time, as it was until route12, the step chained 13 buffers on one net, five of whose nets got no guide because the incremental route began after the step, and route12's round stopped unrouted (run record of route12).
-   - run route10 (one buffer; the pin reads 58 ps extracted at SS, every slew item of sign-off passes, worst 263 ps at SS); route9 failed ``electrical`` on the pin; the per-net step and the new order are checked on route12's routed database up to the round's global route (three buffers, every net guided) and in run route13 (two buffers, every net routed, worst slew 289.5 ps at SS, every slew item of sign-off passes)
+   - run route10 (one buffer; the pin reads 58 ps extracted at SS, every slew item of sign-off passes, worst 263 ps at SS); route9 failed ``electrical`` on the pin; the per-net step and the new order are checked on route12's routed database up to the round's global route (three buffers, every net guided) and in runs route13 (two buffers, every net routed, worst slew 289.5 ps at SS, every slew item of sign-off passes) and route14 (two buffers, every net routed, worst slew 291.5 ps at SS, every slew item of sign-off passes)
  * - DR26
    - The tree builder hangs a few registers straight on a branch, a net that also drives clock buffers, where they see the branch's slow edge: in route13 the core reset synchronizer's second stage sat at the far end of a level-3 net of the ungated register tree with eight ``BUFx16f`` loads, and its clock pin read 75.4 ps at TT against the 60 ps limit, so sign-off failed ``clocks``. The global router takes a clock net with a register pin for a leaf and routes it on M2 to M4, so the whole branch was slow (68.6 to 92.0 ps at its leaf buffers).
    - serious
    - After the tree, a register on a branch moves to the nearest leaf of the same root within 30 um, however near its own median, and no branch is a target (``flow/scripts/clock_leaves.tcl``). A register with no leaf within reach stays and is reported.
-   - run route13 (fails ``clocks`` on that pin, before the step); the tree stage on route13's placement with the step: three of the four such registers move and their branches' guides go to M5 and M6, ``u_row_fetch.parity_event`` (34.2 ps at TT in route13) stays and its branch stays on M2 to M5 (run record of route13); not yet in a full run
+   - run route13 (fails ``clocks`` on that pin, before the step); the tree stage on route13's placement with the step: three of the four such registers move and their branches' guides go to M5 and M6, ``u_row_fetch.parity_event`` (34.2 ps at TT in route13) stays and its branch stays on M2 to M5 (run record of route13); run route14, the first full run with the step, on the same placement: the same three registers move, the old failing pin reads 11.0 ps at TT before the ECO round, ``u_row_fetch.parity_event`` 35.5 ps, and sign-off passes ``clocks`` with 48.1 ps at most (run record of route14)

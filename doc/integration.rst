@@ -6,11 +6,11 @@ with six SRAM macros inside, a core clock of 1.0 GHz and a register port on
 a 200 MHz clock. This note gives what an integrator needs to place it, feed
 it and time it at the encoder-core level. Ports, registers and the behaviour
 at every port are in the interface description, and the floorplan and
-clocking in the specification. Every figure below is from run route11, the
-clean build of release 1.1 (commit 8ea7254, run record of route11), unless
-another run is named. Its final database is route10's bit for bit (run
-record of route11). The figures of release 1.0 are in the run records of
-route7 and release1.
+clocking in the specification. Every figure below is from run route14, the
+clean build of release 1.2 (commit d490e1c, run record of route14), unless
+another run is named. The figures of release 1.1 are in the run records of
+route10 and route11, and those of release 1.0 in the run records of route7
+and release1.
 
 Views
 -----
@@ -105,7 +105,7 @@ that feed the static drop is 1.9% (13.3 mV) at the workload's power. A pad
 pitch or size other than this changes the figure, and a drop in the chip's
 own grid adds to it.
 
-Power on the bench's workload at TT is 78.8 mW, of which sign-off puts 32.2
+Power on the bench's workload at TT is 78.6 mW, of which sign-off puts 32.2
 mW in the six SRAMs and 16.4 mW in the clock tree. The SRAM figure rests on
 the specification's 2.5 mW for each macro and on the macro's typical-only
 Liberty view, so the power figure is an estimate.
@@ -118,24 +118,26 @@ and each enters on the east edge. The block has its own clock tree from each
 pin. On the extracted final layout the tree gives these arrivals at the
 registers and SRAM clock pins, without derates:
 
-=======  ======  ===========  ===========  ======  =========================
-clock    corner  latest (ps)  earliest     skew    mean arrival at the
-                              (ps)         (ps)    registers (ps)
-=======  ======  ===========  ===========  ======  =========================
-clk      SS      327.6        250.1        77.5    276.8
-clk      TT      269.1        192.7        76.4    217.7
-clk      FF      240.7        163.2        77.5    187.9
-cfg_clk  SS      68.9         63.3         5.6     63.5
-cfg_clk  TT      54.3         48.2         6.1     49.6
-cfg_clk  FF      47.1         40.4         6.7     42.6
-=======  ======  ===========  ===========  ======  =========================
+=======  ======  ===========  =============  =========  =================
+clock    corner  latest (ps)  earliest (ps)  skew (ps)  mean arrival (ps)
+=======  ======  ===========  =============  =========  =================
+clk      SS      331.7        263.6          68.2       294.8
+clk      TT      263.0        208.3          54.8       231.4
+clk      FF      233.1        180.2          52.9       199.4
+cfg_clk  SS      67.9         62.9           4.9        62.2
+cfg_clk  TT      53.0         47.9           5.1        48.2
+cfg_clk  FF      45.5         40.2           5.4        41.1
+=======  ======  ===========  =============  =========  =================
 
-The six SRAM clock pins fall inside the register spread (267.1 to 284.7 ps at
+The six SRAM clock pins fall inside the register spread (282.2 to 298.3 ps at
 SS). The specification's limits are 350 ps of insertion delay and 80 ps of
 skew on ``clk`` at every corner (``scripts/check_clock_tree.sh``, both
-modes), and its aim is 75 ps of skew at SS, which this tree misses by 2.5 ps
-(specification, Clock tree). The sign-off command reads the same mean
-arrivals and 38.1 ps of slew at the clock pins at TT.
+modes), and its aim is 75 ps of skew at SS, which this tree meets with 6.8
+ps to spare (specification, Clock tree). The sign-off command reads the
+same mean arrivals and 48.1 ps of slew at the clock pins at TT. The
+tables of this section and of Interface timing are printed by
+``scripts/integration_tables.py`` from the run's clock tree and interface
+reports.
 
 The neighbours that exchange the row and cost streams with the block should
 be balanced to the same insertion delay as the block's mean arrival at the
@@ -205,69 +207,79 @@ from the models should keep that margin at the inputs, or time the block
 flat with its netlist and SPEF. The model also keeps only the late
 clock-to-output delay, which makes an output's hold up to 24 ps optimistic.
 
-The comparison on run route11, worst slack in ps of each port group, and the
+The comparison on run route14, worst slack in ps of each port group, and the
 largest difference (model minus flat):
 
-=====  ======  ==============  =====  ==========  ===========  ==========  ====================
-mode   corner  ports           check  flat (ps)   model (ps)   largest     at
-=====  ======  ==============  =====  ==========  ===========  ==========  ====================
-func   SS      row stream      setup  200.53      230.27       +29.86      ``row_data[5]``
-func   SS      row stream      hold   30.07       51.78        +26.44      ``row_valid``
-func   SS      cost stream     setup  63.18       92.38        +29.20      ``cost_ready``
-func   SS      cost stream     hold   86.23       109.53       +23.30      ``cost_ready``
-func   SS      register port   setup  2672.49     2677.59      +7.97       ``csr_wdata[2]``
-func   SS      register port   hold   44.42       51.40        +14.23      ``csr_ack``
-func   SS      scan            setup  91.28       94.73        +24.25      ``scan_in[2]``
-func   SS      scan            hold   42.83       49.96        +20.63      ``scan_out[3]``
-func   TT      row stream      setup  319.64      343.64       +24.12      ``row_data[5]``
-func   TT      row stream      hold   21.01       37.04        +17.34      ``row_data[34]``
-func   TT      cost stream     setup  182.84      207.34       +24.50      ``cost_ready``
-func   TT      cost stream     hold   48.67       62.80        +14.13      ``cost_ready``
-func   TT      register port   setup  2727.70     2730.96      +5.75       ``csr_wdata[2]``
-func   TT      register port   hold   24.63       29.43        +9.97       ``csr_ack``
-func   TT      scan            setup  196.29      196.47       +21.68      ``scan_in[0]``
-func   TT      scan            hold   22.05       26.95        +17.10      ``scan_out[6]``
-func   FF      row stream      setup  381.99      391.71       +20.49      ``row_data[32]``
-func   FF      row stream      hold   11.66       20.37        +14.39      ``row_data[683]``
-func   FF      cost stream     setup  248.80      269.55       +20.75      ``cost_ready``
-func   FF      cost stream     hold   24.59       34.80        +11.65      ``cost_valid``
-func   FF      register port   setup  2759.45     2761.73      +4.56       ``csr_wdata[2]``
-func   FF      register port   hold   10.72       14.28        +7.94       ``csr_ack``
-func   FF      scan            setup  256.60      255.71       +19.80      ``scan_in[0]``
-func   FF      scan            hold   12.16       15.79        +15.40      ``scan_out[6]``
-shift  SS      row stream      setup  5690.02     5714.57      +24.55      ``row_valid``
-shift  SS      row stream      hold   129.48      155.91       +26.43      ``row_valid``
-shift  SS      cost stream     setup  5546.03     5575.23      +29.20      ``cost_ready``
-shift  SS      cost stream     hold   98.69       110.27       +23.29      ``cost_ready``
-shift  SS      register port   setup  5672.49     5677.59      +7.97       ``csr_wdata[2]``
-shift  SS      register port   hold   44.42       51.40        +14.23      ``csr_ack``
-shift  SS      scan            setup  5647.97     5654.58      +7.87       ``scan_in[7]``
-shift  SS      scan            hold   42.83       49.96        +13.38      ``scan_out[2]``
-shift  TT      row stream      setup  5781.53     5802.65      +21.12      ``row_valid``
-shift  TT      row stream      hold   69.54       86.06        +16.52      ``row_valid``
-shift  TT      cost stream     setup  5670.27     5694.78      +24.51      ``cost_ready``
-shift  TT      cost stream     hold   61.82       75.95        +14.13      ``cost_ready``
-shift  TT      register port   setup  5727.70     5730.96      +5.75       ``csr_wdata[2]``
-shift  TT      register port   hold   24.63       29.43        +9.97       ``csr_ack``
-shift  TT      scan            setup  5736.59     5737.91      +5.77       ``scan_in[7]``
-shift  TT      scan            hold   22.05       26.95        +12.89      ``scan_out[2]``
-shift  FF      row stream      setup  5830.96     5849.33      +18.37      ``row_valid``
-shift  FF      row stream      hold   33.99       46.22        +14.23      ``row_ready``
-shift  FF      cost stream     setup  5737.70     5758.44      +20.74      ``cost_ready``
-shift  FF      cost stream     hold   35.81       46.02        +11.65      ``cost_valid``
-shift  FF      register port   setup  5759.45     5761.73      +4.56       ``csr_wdata[2]``
-shift  FF      register port   hold   10.72       14.28        +7.94       ``csr_ack``
-shift  FF      scan            setup  5775.94     5778.27      +4.77       ``scan_in[7]``
-shift  FF      scan            hold   12.16       15.79        +11.70      ``scan_out[2]``
-=====  ======  ==============  =====  ==========  ===========  ==========  ====================
+=====  ======  =============  =====  =========  ==========  =======  =================
+mode   corner  ports          check  flat (ps)  model (ps)  largest  at
+=====  ======  =============  =====  =========  ==========  =======  =================
+func   SS      row stream     setup  210.27     236.37      +26.58   ``row_data[293]``
+func   SS      row stream     hold   48.19      71.03       +27.08   ``row_valid``
+func   SS      cost stream    setup  55.68      84.87       +29.19   ``cost_ready``
+func   SS      cost stream    hold   77.21      101.86      +24.65   ``cost_ready``
+func   SS      register port  setup  2673.69    2679.32     +8.07    ``csr_wdata[26]``
+func   SS      register port  hold   44.30      51.17       +14.04   ``csr_ack``
+func   SS      scan           setup  65.42      70.52       +23.78   ``scan_in[2]``
+func   SS      scan           hold   33.96      51.64       +24.92   ``scan_out[0]``
+func   TT      row stream     setup  323.10     344.54      +21.85   ``row_data[293]``
+func   TT      row stream     hold   35.53      45.17       +17.37   ``row_valid``
+func   TT      cost stream    setup  168.45     193.14      +24.69   ``cost_ready``
+func   TT      cost stream    hold   44.96      60.42       +15.46   ``cost_ready``
+func   TT      register port  setup  2728.38    2732.17     +5.66    ``csr_wdata[26]``
+func   TT      register port  hold   25.33      30.03       +9.22    ``csr_ack``
+func   TT      scan           setup  174.00     175.43      +20.92   ``scan_in[0]``
+func   TT      scan           hold   24.27      29.07       +19.95   ``scan_out[0]``
+func   FF      row stream     setup  380.04     398.23      +18.78   ``row_data[293]``
+func   FF      row stream     hold   14.38      24.87       +14.42   ``row_data[682]``
+func   FF      cost stream    setup  229.41     250.76      +21.35   ``cost_ready``
+func   FF      cost stream    hold   21.52      32.95       +11.43   ``cost_ready``
+func   FF      register port  setup  2759.87    2762.71     +4.46    ``csr_req``
+func   FF      register port  hold   11.30      14.78       +7.27    ``csr_ack``
+func   FF      scan           setup  238.23     238.36      +18.96   ``scan_in[0]``
+func   FF      scan           hold   14.38      17.90       +16.69   ``scan_out[0]``
+shift  SS      row stream     setup  5712.90    5735.61     +22.71   ``row_valid``
+shift  SS      row stream     hold   106.04     133.12      +27.08   ``row_valid``
+shift  SS      cost stream    setup  5545.50    5574.69     +29.19   ``cost_ready``
+shift  SS      cost stream    hold   92.61      111.51      +24.65   ``cost_ready``
+shift  SS      register port  setup  5673.69    5679.32     +8.07    ``csr_wdata[26]``
+shift  SS      register port  hold   44.30      51.17       +14.04   ``csr_ack``
+shift  SS      scan           setup  5647.23    5655.31     +8.08    ``scan_out[2]``
+shift  SS      scan           hold   44.61      51.64       +12.41   ``scan_out[2]``
+shift  TT      row stream     setup  5794.85    5814.58     +19.73   ``row_valid``
+shift  TT      row stream     hold   55.42      72.79       +17.37   ``row_valid``
+shift  TT      cost stream    setup  5659.57    5684.26     +24.69   ``cost_ready``
+shift  TT      cost stream    hold   54.52      69.99       +15.47   ``cost_ready``
+shift  TT      register port  setup  5728.38    5732.17     +5.66    ``csr_wdata[26]``
+shift  TT      register port  hold   25.33      30.03       +9.22    ``csr_ack``
+shift  TT      scan           setup  5736.96    5739.68     +5.62    ``scan_in[7]``
+shift  TT      scan           hold   24.27      29.07       +11.73   ``scan_out[2]``
+shift  FF      row stream     setup  5840.43    5857.69     +17.26   ``row_valid``
+shift  FF      row stream     hold   25.08      38.18       +13.10   ``row_valid``
+shift  FF      cost stream    setup  5722.43    5743.79     +21.36   ``cost_ready``
+shift  FF      cost stream    hold   30.49      41.92       +11.43   ``cost_ready``
+shift  FF      register port  setup  5759.87    5762.71     +4.46    ``csr_req``
+shift  FF      register port  hold   11.30      14.78       +7.27    ``csr_ack``
+shift  FF      scan           setup  5774.75    5776.98     +4.65    ``scan_in[7]``
+shift  FF      scan           hold   14.38      17.90       +10.48   ``scan_out[2]``
+=====  ======  =============  =====  =========  ==========  =======  =================
 
 The raw resets are bounded by ``set_max_delay 1000 -ignore_clock_latency``
 with no hold check. A timing model cannot carry that bound (it would take
 the clock latency off it), so the models have no arc from ``rst_n`` and
 ``cfg_rst_n``. The integrator bounds each at 500 ps from its source to the
-block's pin, which leaves the block's own share. Flat timing of the final
-database gives that bound 155.1 ps of slack on ``rst_n`` and 379.9 ps on
-``cfg_rst_n`` at SS (233.0 and 410.5 ps at TT, 272.3 and 426.1 ps at FF).
+block's pin, which leaves the block's own share. Flat timing of the final database gives that bound
+this slack:
+
+=============  ======  ==========
+port           corner  slack (ps)
+=============  ======  ==========
+``rst_n``      SS      133.0
+``cfg_rst_n``  SS      381.0
+``rst_n``      TT      218.2
+``cfg_rst_n``  TT      412.0
+``rst_n``      FF      259.1
+``cfg_rst_n``  FF      427.7
+=============  ======  ==========
 
 Models of an older layout make the check fail (826 port checks more than 41
 ps apart, up to 143 ps, and 36 timed on one side only), as do a missing or

@@ -636,24 +636,29 @@ buffers after the tree and 977 at global route, against route12's 6,437
 and 474, with no setup miss at either stage (4 threads). Route13, the
 first full run with it, measured 65.0 ps of skew and 332.6 ps of
 insertion delay at SS on the extraction before its ECO round (run record
-of route13).
+of route13). Route14, the build of release 1.2, measured 331.7 ps and 68.2 ps at SS
+on its final database, 263.0 and 54.8 ps at TT and 233.1 and 52.9 ps at
+FF, inside the aimed skew at SS by 6.8 ps (run record of route14).
 
 The builder also hangs a few registers straight on a branch, a net that
 drives clock buffers: in route13 four registers of the ungated tree sat on
-level-3 nets with six to eight ``BUFx16f`` loads each, and one of them,
-the core reset synchronizer's second stage at the far end of its branch,
-read 75.4 ps of clock pin slew at TT, over the 60 ps limit, so sign-off
-failed ``clocks``. The global router takes a clock net with a register pin
-for a leaf and routes it on the signal layers, so those branches lay on M2
-to M4 and their leaf buffers read 69 to 92 ps. Such a register now moves to the nearest leaf of the
-same root within 30 um, however near its own median, a branch is never a
-target, and the branch buffer stays where the builder put it
-(``flow/scripts/clock_leaves.tcl``). On route13's placement three of the
+level-3 nets with six to eight ``BUFx16f`` loads each, and one of them, the
+core reset synchronizer's second stage at the far end of its branch, read
+75.4 ps of clock pin slew at TT, over the 60 ps limit, so sign-off failed
+``clocks``. The global router takes a clock net with a register pin for a
+leaf and routes it on the signal layers, so those branches lay on M2 to M4
+and their leaf buffers read 69 to 92 ps. Such a register now moves to the
+nearest leaf of the same root within 30 um, however near its own median, a
+branch is never a target, and the branch buffer stays where the builder put
+it (``flow/scripts/clock_leaves.tcl``). On route13's placement three of the
 four move and one, ``u_row_fetch.parity_event`` (34.2 ps at TT in route13),
 has no leaf within 30 um and stays; the stage's register skew at the
-estimate reads 63.0 ps and hold repair puts in 6,535 buffers (tree stage
-at 4 threads), and at global route the three branches that lost their
-register have guides on M5 and M6. That has not been through a full run.
+estimate reads 63.0 ps and hold repair puts in 6,535 buffers (tree stage at
+4 threads), and at global route the three branches that lost their register
+have guides on M5 and M6. Run route14, the first full run with the step, on
+the same placement, moved the same three; the old failing pin read 11.0 ps
+at TT before the ECO round, ``u_row_fetch.parity_event`` 35.5 ps, and
+sign-off passed ``clocks`` with 48.1 ps at most.
 
 We first took the SRAM clock pins off the macro tree and hung each on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
@@ -708,8 +713,10 @@ routed database read +4.5 ps at SS before the round (``u_corr.row_close``
 to ``u_corr.sgy2[12]``), which a repair without a margin left alone; the
 reroute then gave +10.6 ps at sign-off. On that database a copy of the
 round stopped after its repairs takes the path to +21.3 ps with one
-threshold voltage swap and no new cell. That has not been through a full
-run.
+threshold voltage swap and no new cell. In route14, the first full run
+with the margin, the routed database already read +28.1 ps, the repair had
+nothing to do, and sign-off read +32.8 ps; the margin has therefore not
+yet been seen acting in a full run.
 
 The round's ``repair_design`` sizes and buffers by an estimate, and on the
 routed database it has none, so it cannot act on a slew that only the

@@ -1,25 +1,116 @@
 Release notes
 =============
 
-Main after release 1.1
-----------------------
+Release 1.2
+-----------
 
-No release has been cut after 1.1. Main at commit 88f1ded went through one
-clean build, run route12 (run record of route12): with the M6 power straps
-apart, its hold repair put in 6,437 buffers after the tree and 474 at
-global route (release 1.1: 7,449 and 1,045), but its tree's insertion delay
-came within 5.5 ps of the limit at SS, and its ECO round stopped on nets
-that its slew step had added before the round's global route began, so the
-build has no final database. Main at commit 8d2711c fixes the round and
-shortens the tree builder's delay chain ahead of the late subtree, and went
-through one clean build, run route13 (run record of route13): the round
-completed, the clock tree measured 333.4 ps and 65.6 ps at SS (release 1.1:
-327.6 ps and 77.5 ps), every project check passed, but sign-off failed
-``clocks`` on one register clock pin that the tree builder had hung on a
-clock branch (75.4 ps at TT against 60 ps), and setup slack was +10.6 ps
-(release 1.1: +20.6 ps), so no release was cut from it. Main since then
-moves registers off clock branches in the tree stage and repairs setup to
-15 ps in the ECO round; those changes have been through stage runs only.
+Release 1.2 of ``bdof_satd`` (commit d490e1c, tag ``v1.2``) is the third
+hand-off of the block to the encoder-core integrator. The RTL, the
+testbenches and the reference model are those of releases 1.0 and 1.1 (RTL
+frozen since commit a1e4ee4); the flow changed. The block is not signed
+off: sign-off gives SIGNOFF OPEN on the release build, with the mutant
+count as its only open check, and the release bars fail on that check
+alone, as they did for releases 1.0 and 1.1. Every project check passes on
+the release build.
+
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global route stage: it ends with a full global route of the repaired
+  database, so that no clock net keeps the signal-layer guides of the
+  stage's incremental reroute (specification, Clock tree).
+* Power grid: the M6 VDD and VSS straps alternate every 2.7 um instead of
+  standing side by side, which leaves every gcell row free M6 tracks for
+  the clock nets.
+* Tree stage: the last buffer of a delay chain is bypassed while that
+  lowers the register skew at the estimate by 2 ps or more, and a register
+  that the tree builder hung on a clock branch moves to the nearest leaf
+  within 30 um (specification, Clock tree).
+* ECO round: its incremental global route begins before any edit, its slew
+  step puts one buffer on each net over its limit, and its setup repair
+  works to 15 ps of margin (specification, ECO round).
+
+What was run
+~~~~~~~~~~~~
+
+Run route14 built the release from a clean checkout of the tagged commit at
+the Makefile's 12 threads (run record of route14): ``make signoff
+SIGNOFF_ARGS=--record`` ran synthesis, the flow to GDS, the ECO round, the
+views, the interface comparison, the abstract check, the full ``signoff``
+run and its timing checks on the hand-off SDCs, and the project's own
+checks. ``make release`` ran ``signoff run --release`` beside it, at 6
+threads, once the final database was written. Runs route12 and route13
+were clean builds of main between the releases; neither was a release
+(run records of route12 and route13).
+
+=====================================  ==========================================================
+item                                   result on route14
+=====================================  ==========================================================
+``signoff run`` (``make signoff``)     SIGNOFF OPEN: 26 checks pass, ``mutants`` open (25 of 30)
+``signoff run --release``              SIGNOFF FAIL: 27 checks pass, ``mutants`` fails
+setup, hold                            +32.8 ps at SS, +8.7 ps at FF, both modes
+clock tree                             331.7 ps and 68.2 ps at SS, limits 350 and 80 ps,
+                                       aim 75 ps of skew met; clock pin slew 48.1 ps at TT
+power, IR drop                         78.6 mW on the workload (estimate), 1.9% static drop
+hand-off SDCs                          the command's ``sdc``, ``constrained`` and ``slack`` pass
+interface timing                       5,550 port checks within 41 ps, SS, TT and FF
+abstract                               4 of 4: outline, pins, obstructions, port lists
+four-state, scan shift                 pass on both netlists; 8 chains flushed
+final layout check                     6 of 6: utilization at placement 54.74% (54 +- 1)
+=====================================  ==========================================================
+
+Known problems
+~~~~~~~~~~~~~~
+
+* The mutant count is 25 of 30 against 26, with the same five survivors as
+  releases 1.0 and 1.1. Each changes no output under the interface's rules
+  (signoff/pending gives each one's reason).
+* Hold repair puts in 6,535 buffers after the tree, 901 at global route and
+  186 in the ECO round (release 1.1: 7,449, 1,045 and 106), most of them
+  at SRAM inputs and input ports.
+* ``u_row_fetch.parity_event`` keeps its clock branch, which the global
+  router routes on the signal layers; its clock pin reads 35.5 ps at TT,
+  inside the 60 ps limit.
+* The ECO round routes every signal net again (82 minutes in route14).
+* The timing models are nominal on their setup and hold arcs, so they can
+  be up to 41 ps off flat timing at a port (integration notes, Interface
+  timing).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No LVS deck exists for the kit. Sign-off traced the GDS's metal and vias
+  to the cells' pins and extracted no device.
+* The DRC deck ran on 73 of the die's 364 windows, as sign-off draws them.
+* Timing through the SRAMs, their power and the IR drop rest on the
+  macro's typical-only view and stated power, and are estimates.
+* In scan shift, OpenSTA reaches no register behind a clock gate, so most
+  scan ports are untimed there in flat timing and in the models; the scan
+  shift simulation of the final database stands in for them.
+* The flow's own ``make lvs`` was not run.
+* ``make release`` compared route14's figures with release 1.1's recorded
+  ones (all 18 within tolerance); it was not run again after the
+  ``--record`` of ``make signoff`` wrote route14's.
+
+Builds between releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Main at commit 88f1ded went through one clean build, run route12 (run
+record of route12): with the M6 power straps apart, its hold repair put in
+6,437 buffers after the tree and 474 at global route (release 1.1: 7,449
+and 1,045), but its tree's insertion delay came within 5.5 ps of the limit
+at SS, and its ECO round stopped on nets that its slew step had added
+before the round's global route began, so the build has no final database.
+Main at commit 8d2711c fixes the round and shortens the tree builder's
+delay chain ahead of the late subtree, and went through one clean build,
+run route13 (run record of route13): the round completed, the clock tree
+measured 333.4 ps and 65.6 ps at SS (release 1.1: 327.6 ps and 77.5 ps),
+every project check passed, but sign-off failed ``clocks`` on one register
+clock pin that the tree builder had hung on a clock branch (75.4 ps at TT
+against 60 ps), and setup slack was +10.6 ps (release 1.1: +20.6 ps), so no
+release was cut from it. Main at commit d490e1c moves such registers off
+the branches and repairs setup to 15 ps in the ECO round, and is release
+1.2.
 
 Release 1.1
 -----------

@@ -48,38 +48,43 @@ route13   GDS, ECO,   +10.6      0         +8.1        0                0       
           sign-off
           (clocks
           fails)
+route14   GDS, ECO,   +32.8      0         +8.7        0                0           59,781      9,048         route14
+          sign-off,
+          tag v1.2
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
-Cells are placed standard cells without taps. Hold is before any hold
-repair at placement, and after it from the clock tree on. route1 stopped in
-hold repair after the tree (RSZ-0060) with 10,999 hold buffers inserted and
-wrote no database. route2's figures are from global
-routing, and its DRC count is the router's markers after its first iteration,
-where it was stopped. route3's slack is sign-off's on the extracted layout,
-its DRC count the router's final markers (the kit's deck found none either),
-and its hold figure the worst in func; in shift it was -212 ps before the
-crossing bounds were added to the shift constraints. route4's slack is the
-flow's estimate at global route, and its DRC count the router's markers after
-its second iteration, where the run ended. route5's figures are sign-off's
-on the extracted layout after its ECO round, in both modes. route6's figures are
+Cells are placed standard cells without taps. Hold is before any hold repair
+at placement, and after it from the clock tree on. route1 stopped in hold
+repair after the tree (RSZ-0060) with 10,999 hold buffers inserted and wrote
+no database. route2's figures are from global routing, and its DRC count is
+the router's markers after its first iteration, where it was stopped.
+route3's slack is sign-off's on the extracted layout, its DRC count the
+router's final markers (the kit's deck found none either), and its hold
+figure the worst in func; in shift it was -212 ps before the crossing bounds
+were added to the shift constraints. route4's slack is the flow's estimate
+at global route, and its DRC count the router's markers after its second
+iteration, where the run ended. route5's figures are sign-off's on the
+extracted layout after its ECO round, in both modes. route6's figures are
 sign-off's on the routed database before its ECO round (``-D
 variant=base``), since the round's first attempt stopped in detailed
 routing. route7's are sign-off's on the final database after its ECO round
 (which routed every signal net again), in both modes, and release1, the
-clean build of release 1.0, wrote the same final database bit for bit. Area is the standard
-cell area of sign-off's placement figures, macros aside; place1's is the
-flow's own at placement, and runs without a sign-off run have none
-recorded. place2 is a scratch run from route7's global placement to global
-routing, whose repair found no setup endpoint failing and met hold with its
-10 ps margin; route7 counted 60,242 cells at the same stage. cts1 and cts2
-are scratch runs from route7's placed database with a change to the clock
-tree; their slack after the tree is on estimated parasitics, one corner a
-session. The figures of route8 to route11 are sign-off's on the final
-database after their ECO rounds, in both modes; route11, the clean build of
-release 1.1, wrote route10's final database bit for bit. route12 stopped
-in its ECO round and has no sign-off run: its slack is the round's own
-timing on the sign-off extraction of the routed database before the
+clean build of release 1.0, wrote the same final database bit for bit. Area
+is the standard cell area of sign-off's placement figures, macros aside;
+place1's is the flow's own at placement, and runs without a sign-off run
+have none recorded. place2 is a scratch run from route7's global placement
+to global routing, whose repair found no setup endpoint failing and met hold
+with its 10 ps margin; route7 counted 60,242 cells at the same stage. cts1
+and cts2 are scratch runs from route7's placed database with a change to the
+clock tree; their slack after the tree is on estimated parasitics, one
+corner a session. The figures of route8 to route11 are sign-off's on the
+final database after their ECO rounds, in both modes; route11, the clean
+build of release 1.1, wrote route10's final database bit for bit. route12
+stopped in its ECO round and has no sign-off run: its slack is the round's
+own timing on the sign-off extraction of the routed database before the
 round's repairs (both corners on the SS SPEF), and its cells and area are
-the flow's final report of that database. route13's figures are sign-off's on
-the final database after its ECO round, in both modes; its sign-off failed
-``clocks`` on one clock pin slew at TT.
+the flow's final report of that database. route13's figures are sign-off's
+on the final database after its ECO round, in both modes; its sign-off
+failed ``clocks`` on one clock pin slew at TT. route14's figures are
+sign-off's on the final database after its ECO round, in both modes; route14
+is the clean build of release 1.2.

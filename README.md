@@ -12,56 +12,42 @@ The result equals a decoder's reconstruction wherever no prediction sample of
 the candidate was saturated to the 14-bit range; the specification
 (section Input samples) gives the limit.
 
-![final layout](runs/route10_layout.png)
+![final layout](runs/route14_layout.png)
 
-Final layout of release 1.1 (runs route10 and route11, one database), cells
+Final layout of release 1.2 (run route14), cells
 coloured by unit: the window macros at the north centre, the gradient-row
 and original macros in columns on the west and east edges, and the lanes
 between them.
 
 ## Status
 
-The block is **not signed off**. Release 1.1 is commit 8ea7254 (tag `v1.1`),
-and its figures come from run route11, one `make signoff` from a clean
-checkout of that commit with `make release` beside it (run record of
-route11). The sign-off command's verdict is SIGNOFF OPEN (26 checks pass),
+The block is **not signed off**. Release 1.2 is commit d490e1c (tag
+`v1.2`), and its figures come from run route14, one `make signoff` from a
+clean checkout of that commit with `make release` beside it (run record of
+route14). The sign-off command's verdict is SIGNOFF OPEN (26 checks pass),
 and the one open check is the mutant count (25 of 30 caught against 26),
 which stands in signoff/pending with the reasons of its five survivors. The
 release bars fail on that check alone. Every project check passes: clock
 tree at every corner, final layout, abstract, interface, four-state and scan
-shift. Release 1.0 (commit a2c9b0b, tag `v1.0`, runs route7 and release1) is
+shift. Releases 1.1 (commit 8ea7254, tag `v1.1`, runs route10 and route11)
+and 1.0 (commit a2c9b0b, tag `v1.0`, runs route7 and release1) are
 described in the release notes with what changed since.
 
-Main has moved on from release 1.1 in the flow: a full global route after
-the global route stage's repairs, M6 power straps that leave every gcell row
-free tracks for the clock, a delay chain step in the tree stage, and an ECO
-round that buffers each net over its slew limit once and routes every net
-it adds. Run route13, one `make signoff` of commit 8d2711c from a clean
-checkout with `make release` beside it, built all of them through to
-sign-off: its clock tree has the lowest skew so far (65.6 ps at SS,
-inside the 75 ps aim, with 333.4 ps of insertion delay), but sign-off
-**fails** `clocks` on one register clock pin hung on a branch of the tree
-(75.4 ps at TT against 60 ps), setup slack is +10.6 ps, and the mutant
-count stays open, so route13 is no release (run record of route13). Main
-now moves registers off clock branches in the tree stage and repairs setup
-to 15 ps in the ECO round; those two changes have been checked by stage
-runs only.
-
-| target | specification | measured on route11 |
+| target | specification | measured on route14 |
 |---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +20.6 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgx2[12]`) |
-| hold | 8 ps uncertainty at FF | +6.6 ps worst slack at FF, both modes |
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +32.8 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgydi[16]`) |
+| hold | 8 ps uncertainty at FF | +8.7 ps worst slack at FF, both modes |
 | throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 (bench `test=workload`) |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.75% at placement |
-| cells | about 48,000 placed | 48,375 synthesized; 60,850 at the end (cell area 9,139 um2) |
-| SLVT share | at most 35% | 10.7% (6,507 of 60,850 cells) |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.74% at placement |
+| cells | about 48,000 placed | 48,375 synthesized; 59,781 at the end (cell area 9,048 um2) |
+| SLVT share | at most 35% | 10.9% (6,532 of 59,781 cells) |
 | bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um |
-| insertion delay, skew | 350 ps, 80 ps at every corner; aim 75 ps of skew at SS | 327.6 ps and 77.5 ps at SS, 269.1 and 76.4 ps at TT, 240.7 and 77.5 ps at FF (aim missed by 2.5 ps) |
-| clock pin slew at TT | 60 ps | 38.1 ps |
+| insertion delay, skew | 350 ps, 80 ps at every corner; aim 75 ps of skew at SS | 331.7 ps and 68.2 ps at SS, 263.0 and 54.8 ps at TT, 233.1 and 52.9 ps at FF (aim met) |
+| clock pin slew at TT | 60 ps | 48.1 ps (`u_row_fetch.in_row_q[293]`) |
 | routing, DRC, LVS | clean | no router marker, drc and lvs pass |
-| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass (worst slew 263 ps at SS) |
+| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass (worst slew 291.5 ps at SS) |
 | equivalence, RTL comparison, gate simulation | pass | pass |
-| power, IR drop | 3% per rail | 78.8 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop |
+| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 |
 | hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF |
 
@@ -75,61 +61,42 @@ signoff/pending lists every miss that stands, with its figure.
   (`tb/gates/run.sh`) catches those against the specification's gating
   rule, but the sign-off bench may not look inside the design, so they stay
   survivors of the command's count. The command's proofs keep their CPU
-  limits at patience 40 as at 4 (signoff/pending). `signoff run --release` fails on
-  this check alone.
-- Clock pin slew: route13's sign-off failed `clocks` at the core reset
-  synchronizer's second stage, 75.4 ps at TT against 60 ps. The tree
-  builder hung that register on a level-3 net of the ungated register tree
-  with eight `BUFx16f` loads, 30 um from its driver, and the global router,
-  which takes a clock net with a register pin for a leaf, routed that net on
-  M2 to M4; three more registers sat on such nets. The tree stage now moves a register on a branch to the
-  nearest leaf within 30 um; on route13's placement three of the four move
-  and `u_row_fetch.parity_event` (34.2 ps at TT in route13), with no leaf
-  within 30 um, stays. Not yet through a full run (run record of route13).
-- Clock skew and insertion delay: route13 measured 65.6 ps and 333.4 ps at
-  SS after the delay chain step (route10 and route11: 77.5 ps and 327.6 ps,
-  2.5 ps over the 75 ps aim; run record of route13).
-- Setup: +10.6 ps at SS in route13 (release 1.1: +20.6 ps), on the
-  `u_corr.row_close` to `u_corr.sgy2` paths. The ECO round's setup repair
-  had no margin and left the +4.5 ps that the routed database read; the
-  round now repairs to 15 ps, which on route13's database takes the path to
-  +21.3 ps with one threshold voltage swap (copy of the round stopped after
-  its repairs, not a full run).
-- Hold buffers: 7,449 after the tree (release 1.0: 7,260), 1,045 at global
-  route and 106 in the ECO round; route12, with the M6 straps apart, 6,437
-  and 474 before its round; route13, with the delay chain step, 6,539, 977
-  and 211. Sorted by `scripts/hold_classes.tcl`, the
-  SRAM inputs take 3,251 of those after the tree (route8 2,319), since the
-  SRAM clock pins now stay above the earliest register, and the input ports
-  3,118. The tree stage alone with no guard on the SRAM clock pins put in
-  7,058 on the same placement (run record of route10); the route and the
-  extraction of that choice were not run. Most of the input ports' need is
-  set by the port budgets, the derate between the reference pin and the
-  capture pin, and the flop's hold, and an earlier input clock passes the
-  rest to the macros' write data. Moving the input registers' gate up the
-  tree saved 6.2% of the hold buffers but left 1.5 ps of setup at global
-  route and 79.4 ps of estimated skew at FF, so it was not kept (runs cts1
-  and cts2).
+  limits at patience 40 as at 4 (signoff/pending). `signoff run --release`
+  fails on this check alone.
+- Clock pin slew: route13's sign-off failed `clocks` on a register that
+  the tree builder had hung on a clock branch (75.4 ps at TT against 60
+  ps). The tree stage now moves such registers to a leaf, and route14
+  passes with 48.1 ps. `u_row_fetch.parity_event`, with no leaf within 30
+  um, keeps its branch, which the global router routes on the signal
+  layers; it reads 35.5 ps at TT (run record of route14).
+- Hold buffers: 7,449 after the tree, 1,045 at global route and 106 in the
+  ECO round in release 1.1; 6,535, 901 and 186 in release 1.2 (route14).
+  Sorted by `scripts/hold_classes.tcl`, the SRAM inputs took 3,251 of
+  those after the tree in route9 (route8 2,319), since the SRAM clock pins
+  stay above the earliest register, and the input ports 3,118. The tree
+  stage alone with no guard on the SRAM clock pins put in 7,058 on the
+  same placement (run record of route10); the route and the extraction of
+  that choice were not run. Most of the input ports' need is set by the
+  port budgets, the derate between the reference pin and the capture pin,
+  and the flop's hold, and an earlier input clock passes the rest to the
+  macros' write data. Moving the input registers' gate up the tree saved
+  6.2% of the hold buffers but left 1.5 ps of setup at global route and
+  79.4 ps of estimated skew at FF, so it was not kept (runs cts1 and cts2).
 - The timing models are nominal on their setup and hold arcs, so the
   interface tolerance is 41 ps, and the check cannot tell the models of the
   database before the ECO round from the final ones (integration notes,
   Interface timing).
 - The ECO round routes every signal net again (80 minutes in route7, 75 in
-  route10, 69 in route11, 82 in route12, 77 in route13), because its incremental route
-  stopped on a pin without access point in route6. Probes of a round that
+  route10, 69 in route11, 82 in route12, 77 in route13, 82 in route14),
+  because its incremental route stopped on a pin without access point in
+  route6. Probes of a round that
   routes only the changed nets, on route9's and route11's routed databases,
   met the same stop (DRT-1231) at pins that no change touched and used as
   much memory as a full route (run records of route10 and route12).
-- Route12's ECO round stopped on five nets without a global route guide,
-  made by its slew step before the round's incremental global route began.
-  Main begins that route before any edit and puts one slew buffer on each
-  net over its limit; route13's round, the first full run of both, put in
-  two such buffers and routed every net (run records of route12 and
-  route13).
 
 ## Release
 
-Releases 1.1 and 1.0 are described in the release notes
+Releases 1.2, 1.1 and 1.0 are described in the release notes
 (doc/release_notes.rst), and the hand-off views, their checks and the
 integration figures in the integration notes (doc/integration.rst).
 
@@ -142,7 +109,7 @@ integration figures in the integration notes (doc/integration.rst).
 | model/ | the Python reference model |
 | tests/ | model tests; tests/cases/ the vectors that the model writes |
 | flow/ | OpenROAD-flow-scripts configuration, constraints by mode and Tcl hooks |
-| scripts/ | the ECO round, the views, the project's own checks, the picture scripts and the sign-off excerpt of a run record |
+| scripts/ | the ECO round, the views, the project's own checks, the picture scripts, the sign-off excerpt of a run record and the integration notes' tables |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review and release notes (reStructuredText) |
 | runs/ | run table, run records, pictures and report excerpts |
