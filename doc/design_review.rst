@@ -44,12 +44,12 @@ are entered at the end of the table. The covering test or run is named for each.
    - One feed point a bump reads about 3.4% of static drop at 2 W/mm2.
    - serious
    - Each bump is a 16 um pad with several feed points on the straps under it; M7 carries straps.
-   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8, route9 and route10: 1.9%, 13.3 mV)
+   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8, route9, route10 and route14: 1.9%, 13.3 mV)
  * - DR7
    - A hand-built trunk leaves gated branches unbalanced (84 ps on ASAP7).
    - serious
    - Gates per lane, placed with their registers; the tree is built from the port with clock wires estimated on M5; a hand trunk only if 350 ps is missed.
-   - ``scripts/check_clock_tree.sh`` on the extracted final layout of run route7 (333.3 ps and 72.9 ps at SS, 242.9 and 70.6 ps at FF); route3 had missed both limits through one 31 um leaf (run record of route3), run route8 missed skew at every corner, and run route9 passes at every corner (326.8 and 76.6 ps at SS, DR24)
+   - ``scripts/check_clock_tree.sh`` on the extracted final layout of run route7 (333.3 ps and 72.9 ps at SS, 242.9 and 70.6 ps at FF); route3 had missed both limits through one 31 um leaf (run record of route3), run route8 missed skew at every corner, run route9 passes at every corner (326.8 and 76.6 ps at SS, DR24), and so does run route14, the build of release 1.2 (331.7 and 68.2 ps at SS, 233.1 and 52.9 ps at FF)
  * - DR8
    - 830 ps of logic leaves no room for skew and clock derate between far regions.
    - minor
@@ -74,7 +74,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - No locked goal on insertion delay and skew.
    - not adopted
    - The command's figures leave out SRAM clock pins, so the project's own script measures them.
-   - ``scripts/check_clock_tree.sh``, which counts the six SRAM clock pins (275.7 to 288.2 ps at SS on run route7)
+   - ``scripts/check_clock_tree.sh``, which counts the six SRAM clock pins (275.7 to 288.2 ps at SS on run route7, 282.2 to 298.3 ps on run route14)
  * - DR13
    - Candidates fully accepted but held back by a stopped cost stream are scored with a mode written after they were accepted.
    - serious
@@ -94,17 +94,17 @@ are entered at the end of the table. The covering test or run is named for each.
    - The tree builder's latency pass padded the register tree by ten buffers to match its estimate of the gated branches, which gave 330 to 460 ps of insertion and 128 ps of skew at SS.
    - serious
    - SLVT clock buffers, clusters of at most 12 sinks within 30 um and a buffer every 60 um; the SRAM clock pins stay on the builder's tree for gates and macros, which balanced them better than the nearest register leaf did. Registers that the clustering left more than 30 um from their leaf move to the nearest leaf of the same gate after the tree.
-   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (run route7: passes at SS, TT and FF; run route8: fails on skew; run route9: passes at every corner, DR24)
+   - clock tree trials in the run record of route2; ``scripts/check_clock_tree.sh`` at every corner and mode (run route7: passes at SS, TT and FF; run route8: fails on skew; run route9: passes at every corner, DR24; run route14: passes at every corner)
  * - DR17
    - Register arrays that Yosys infers as memories are widened and reach the netlist as wide words, and the always-zero cost bits 23:22 are removed, so the sign-off comparison of RTL and netlist pairs the wrong registers and finds ``cost_data[22:23]`` without a partner (route5: 308 registers differ, 144 unmatched).
    - serious
    - Synthesis maps every array to one flip-flop word per element before Yosys's own script runs, and keeps the twelve zero cost flops.
-   - sign-off ``rtl`` on a placed trial, on the routed database of run route6 and on the final database of run route7 (every item passes)
+   - sign-off ``rtl`` on a placed trial, on the routed database of run route6 and on the final databases of runs route7 and route14 (every item passes)
  * - DR18
    - The last flop of a scan chain also feeds logic, so the ``scan_out`` port shares that net with no buffer of its own (route5: ``scan_out[7]``; a second ECO round made a loop at ``scan_out[3]``).
    - serious
    - Stitching ends every chain on a buffer of its own at the port, from placement on.
-   - sign-off ``electrical`` and ``structure`` on the final database of run route7 (13 of 13 and 6 of 6 items pass); the ECO round found no scan output to buffer
+   - sign-off ``electrical`` and ``structure`` on the final databases of runs route7 and route14 (13 of 13 and 6 of 6 items pass in each); neither ECO round found a scan output to buffer
  * - DR19
    - Three of five mutant survivors change only the clock edges of an idle stage group, which no port shows, and the specification gave no gating rule that a test could hold them to.
    - moderate
@@ -114,22 +114,22 @@ are entered at the end of the table. The covering test or run is named for each.
    - The SRAM clock pins are balanced to the registers that drive them, and the macro asks for 50 ps of hold at every input, so 3,501 of route5's 8,400 hold buffers after the tree sat at SRAM inputs.
    - moderate
    - The last buffers of each SRAM's delay chain are removed after the tree, never below the earliest register clock pin.
-   - hold buffer count after the tree (route5 8,400, route6 and route7 7,260); ``scripts/check_clock_tree.sh`` with the SRAM pins included
+   - hold buffer count after the tree (route5 8,400, route6 and route7 7,260, route14 6,535); ``scripts/check_clock_tree.sh`` with the SRAM pins included
  * - DR21
    - The ECO round's detailed route, left to route only the changed nets and those beside new cells, stopped in its third pass with DRT-1231 at ``u_row_fetch.in_row_q[240]/SE``, an untouched scan enable pin with no new cell within 11 um (route6, three rounds).
    - serious
    - The round takes up every signal wire and routes it again from the kept global-route guides; clock nets keep their wires. Hold is repaired to 10 ps, since every short path is routed anew.
-   - the ECO rounds of runs route7 and route10 (139 and 107 new or resized cells, every signal net routed again in 80 and 75 minutes, no marker and no stop); a probe of a round that routes only the changed nets on route9's database met DRT-1231 again at ``u_corr.acc_gxgy[13]/SI`` in its first pass (run record of route10)
+   - the ECO rounds of runs route7, route10 and route14 (139, 107 and 189 new or resized cells, every signal net routed again in 80, 75 and 82 minutes, no marker and no stop); a probe of a round that routes only the changed nets on route9's database met DRT-1231 again at ``u_corr.acc_gxgy[13]/SI`` in its first pass (run record of route10)
  * - DR22
    - Timing models from ``write_timing_model`` with the constraints' 10 fF output load count that load into every clock-to-output arc, on top of the integrator's own (route6: outputs 12 to 31 ps pessimistic on setup and 11 to 24 ps optimistic on hold), and give the raw resets an arc that takes the clock latency off their ``-ignore_clock_latency`` bound (``rst_n`` 266 ps optimistic at SS).
    - serious
    - The models are written with no output load and no port driver, and without arcs from the raw resets, whose bound the integration notes give.
-   - ``scripts/check_interface.sh`` on run route7 (5,550 port checks within 41 ps; models of an older layout fail it)
+   - ``scripts/check_interface.sh`` on runs route7 and route14 (5,550 port checks within 41 ps in each; models of an older layout fail it)
  * - DR23
    - Hand-off SDCs written at SS alone count every port budget from a register near the SS mean, which sits 8.2 ps off the mean at TT, so the budgets are easier than the specification's there (the command's ``sdc`` check on route6).
    - moderate
    - The SDCs are written from a session with all three corners, and each budget is tightened by its reference pin's largest distance from the mean (0.5 ps on ``clk``).
-   - the command's ``sdc``, ``constrained`` and ``slack`` checks on the hand-off SDCs of run route7 (each passes)
+   - the command's ``sdc``, ``constrained`` and ``slack`` checks on the hand-off SDCs of runs route7 and route14 (each passes)
  * - DR24
    - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 43 to 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
    - serious
