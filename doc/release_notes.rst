@@ -39,7 +39,10 @@ SIGNOFF_ARGS=--record`` ran synthesis, the flow to GDS, the ECO round, the
 views, the interface comparison, the abstract check, the full ``signoff``
 run and its timing checks on the hand-off SDCs, and the project's own
 checks. ``make release`` ran ``signoff run --release`` beside it, at 6
-threads, once the final database was written. Runs route12 and route13
+threads, once the final database was written, and ``signoff run
+--release`` ran again after ``make signoff`` had recorded route14's
+figures, with the same verdict and every recorded figure within its
+tolerance. Runs route12 and route13
 were clean builds of main between the releases; neither was a release
 (run records of route12 and route13).
 
@@ -88,9 +91,6 @@ What was not run
   scan ports are untimed there in flat timing and in the models; the scan
   shift simulation of the final database stands in for them.
 * The flow's own ``make lvs`` was not run.
-* ``make release`` compared route14's figures with release 1.1's recorded
-  ones (all 18 within tolerance); it was not run again after the
-  ``--record`` of ``make signoff`` wrote route14's.
 
 Builds between releases 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

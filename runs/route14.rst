@@ -31,6 +31,7 @@ ECO round, with its final stage and GDS     1 h 38 min (detailed routing 1 h 22 
 views, sign-off, own checks                 1 h 9 min
 ``make signoff`` in all                     4 h 39 min
 ``make release`` (beside the above)         44 min
+``signoff run --release`` after the record  35 min
 ==========================================  =====================================
 
 Beside the run: one single-threaded timing session on the routed database
@@ -98,7 +99,11 @@ runs/route14_signoff.txt)::
 ``make release`` (``signoff run --release`` at 6 threads) gives SIGNOFF
 FAIL with 27 passed and ``mutants`` the one failing check; its record
 check finds all 18 recorded figures of release 1.1 (runs/signoff.csv of
-commit d490e1c) within their tolerances. The command's ``sdc``,
+commit d490e1c) within their tolerances. Once ``make signoff`` had written
+route14's figures, ``signoff run --release`` ran again in the clone at 12
+threads (``build/signoff/release_recorded``, 21:01 to 21:36): the same
+verdict, 27 passed and ``mutants`` failing, with all 18 figures within
+their tolerances of route14's own record. The command's ``sdc``,
 ``constrained`` and ``slack`` checks pass on the hand-off SDCs.
 
 * ``clocks``: 16 of 16 items pass; clock pin slew 48.1 ps at TT (limit
@@ -181,8 +186,5 @@ Not run or not met
 * ``u_row_fetch.parity_event`` keeps its clock branch, whose wire stays on
   the signal layers; it reads 35.5 ps at TT before the ECO round, inside
   the limit.
-* ``make release`` ran beside ``make signoff``, before the latter's
-  ``--record`` had written route14's figures, so its record check compared
-  route14 with release 1.1's figures; it was not run again afterwards.
 * The clock tree was not measured on the routed database before the ECO
   round in this run.
