@@ -136,13 +136,18 @@ release:
 	signoff run signoff/bdof_satd.toml --release --out build/signoff/release -j $(NUM_CORES)
 
 # Function
-.PHONY: test-model unit-bench bench
+.PHONY: test-model unit-bench bench survivors
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
 unit-bench:
 	$(MAKE) -C tb/unit all BUILD=$(CURDIR)/build/unit
 	tb/gates/run.sh --work build/gates
+	tests/survivors/run.sh --work build/survivors
+
+# The five mutant survivors against the design under the bench's runs
+survivors:
+	tests/survivors/run.sh --work build/survivors
 
 bench:
 	signoff run signoff/bdof_satd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
