@@ -31,76 +31,35 @@ LANE_INSTANCE = (
     "  ) u_lane_enable ("
 )
 
-# Stage enable whose next count has bit 0 inverted after the busy choice,
-# before the reset choice (survivor 4)
-RELOAD_BIT0 = """
-module stage_enable_reload_bit0 #(
-  parameter int HOLD = 4
-) (
-  input  logic clk,
-  input  logic rst,
-  input  logic busy,
-  output logic enable
-);
+# The two changed stage enables are written from rtl/stage_enable.sv itself.
+STAGE_ENABLE = (ROOT / "rtl/stage_enable.sv").read_text()
+COUNT_CHOICE = (
+    "    end else if (busy) begin\n"
+    "      count_q <= COUNT_W'(HOLD);\n"
+    "    end else if (count_q != '0) begin\n"
+    "      count_q <= count_q - 1'b1;\n"
+    "    end\n"
+)
+ENABLE = "  assign enable = busy | (count_q != '0);\n"
 
-  localparam int COUNT_W = 6;
 
-  logic [COUNT_W-1:0] count_q;
-  logic [COUNT_W-1:0] next_count;
+def changed_module(name, old, new):
+    """rtl/stage_enable.sv under another name, with one text replaced."""
+    if STAGE_ENABLE.count(old) != 1 or STAGE_ENABLE.count("module stage_enable ") != 1:
+        sys.exit("make_copy.py: rtl/stage_enable.sv no longer has the text to change")
+    return "\n" + STAGE_ENABLE.replace(old, new).replace("module stage_enable ", "module %s " % name)
 
-  always_comb begin
-    if (busy) begin
-      next_count = COUNT_W'(HOLD);
-    end else if (count_q != '0) begin
-      next_count = count_q - 1'b1;
-    end else begin
-      next_count = count_q;
-    end
-    next_count[0] = !next_count[0];
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_q <= '0;
-    end else begin
-      count_q <= next_count;
-    end
-  end
+# next count with bit 0 inverted after the busy choice, before the reset
+# choice (survivor 4)
+RELOAD_BIT0 = changed_module(
+    "stage_enable_reload_bit0", COUNT_CHOICE,
+    "    end else begin\n"
+    "      count_q <= (busy ? COUNT_W'(HOLD) : (count_q != '0) ? count_q - 1'b1 : count_q) ^ COUNT_W'(1);\n"
+    "    end\n")
 
-  assign enable = busy | (count_q != '0);
-
-endmodule
-"""
-
-# Stage enable without its busy term, counting as before (survivor 24)
-NO_BUSY = """
-module stage_enable_no_busy #(
-  parameter int HOLD = 4
-) (
-  input  logic clk,
-  input  logic rst,
-  input  logic busy,
-  output logic enable
-);
-
-  localparam int COUNT_W = 6;
-
-  logic [COUNT_W-1:0] count_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_q <= '0;
-    end else if (busy) begin
-      count_q <= COUNT_W'(HOLD);
-    end else if (count_q != '0) begin
-      count_q <= count_q - 1'b1;
-    end
-  end
-
-  assign enable = (count_q != '0);
-
-endmodule
-"""
+# enable without its busy term, counting as before (survivor 24)
+NO_BUSY = changed_module("stage_enable_no_busy", ENABLE, "  assign enable = (count_q != '0);\n")
 
 # change: list of (file, old text, new text), and extra module text
 CHANGES = {

@@ -72,6 +72,13 @@ module survivor_tb;
     end
   endfunction
 
+  // the same SRAM in the design and in the copy
+`define COMPARE_RAM(path) \
+      compare_ram(`"path`", \
+                  u_bench.dut.path.u_ram.ce_in, u_bench.dut.path.u_ram.we_in, \
+                  u_bench.dut.path.u_ram.addr_in, u_bench.dut.path.u_ram.wd_in, \
+                  u_mut.path.u_ram.ce_in, u_mut.path.u_ram.we_in, u_mut.path.u_ram.addr_in, u_mut.path.u_ram.wd_in);
+
   // Sampled just before each rising clk edge, as the macros and the bench see them
   always @(posedge u_bench.ports.clk) begin
     core_low_run = u_bench.ports.rst_n ? 0 : core_low_run + 1;
@@ -87,36 +94,12 @@ module survivor_tb;
         differ("cost_data", $sformatf("%h", u_bench.ports.cost_data), $sformatf("%h", cost_data));
       if (scan_out !== u_bench.ports.scan_out)
         differ("scan_out", $sformatf("%h", u_bench.ports.scan_out), $sformatf("%h", scan_out));
-      compare_ram("u_row_fetch.u_win_l0",
-                  u_bench.dut.u_row_fetch.u_win_l0.u_ram.ce_in, u_bench.dut.u_row_fetch.u_win_l0.u_ram.we_in,
-                  u_bench.dut.u_row_fetch.u_win_l0.u_ram.addr_in, u_bench.dut.u_row_fetch.u_win_l0.u_ram.wd_in,
-                  u_mut.u_row_fetch.u_win_l0.u_ram.ce_in, u_mut.u_row_fetch.u_win_l0.u_ram.we_in,
-                  u_mut.u_row_fetch.u_win_l0.u_ram.addr_in, u_mut.u_row_fetch.u_win_l0.u_ram.wd_in);
-      compare_ram("u_row_fetch.u_win_l1",
-                  u_bench.dut.u_row_fetch.u_win_l1.u_ram.ce_in, u_bench.dut.u_row_fetch.u_win_l1.u_ram.we_in,
-                  u_bench.dut.u_row_fetch.u_win_l1.u_ram.addr_in, u_bench.dut.u_row_fetch.u_win_l1.u_ram.wd_in,
-                  u_mut.u_row_fetch.u_win_l1.u_ram.ce_in, u_mut.u_row_fetch.u_win_l1.u_ram.we_in,
-                  u_mut.u_row_fetch.u_win_l1.u_ram.addr_in, u_mut.u_row_fetch.u_win_l1.u_ram.wd_in);
-      compare_ram("u_row_fetch.u_orig",
-                  u_bench.dut.u_row_fetch.u_orig.u_ram.ce_in, u_bench.dut.u_row_fetch.u_orig.u_ram.we_in,
-                  u_bench.dut.u_row_fetch.u_orig.u_ram.addr_in, u_bench.dut.u_row_fetch.u_orig.u_ram.wd_in,
-                  u_mut.u_row_fetch.u_orig.u_ram.ce_in, u_mut.u_row_fetch.u_orig.u_ram.we_in,
-                  u_mut.u_row_fetch.u_orig.u_ram.addr_in, u_mut.u_row_fetch.u_orig.u_ram.wd_in);
-      compare_ram("u_grad_rows.u_grad_h",
-                  u_bench.dut.u_grad_rows.u_grad_h.u_ram.ce_in, u_bench.dut.u_grad_rows.u_grad_h.u_ram.we_in,
-                  u_bench.dut.u_grad_rows.u_grad_h.u_ram.addr_in, u_bench.dut.u_grad_rows.u_grad_h.u_ram.wd_in,
-                  u_mut.u_grad_rows.u_grad_h.u_ram.ce_in, u_mut.u_grad_rows.u_grad_h.u_ram.we_in,
-                  u_mut.u_grad_rows.u_grad_h.u_ram.addr_in, u_mut.u_grad_rows.u_grad_h.u_ram.wd_in);
-      compare_ram("u_grad_rows.u_grad_v",
-                  u_bench.dut.u_grad_rows.u_grad_v.u_ram.ce_in, u_bench.dut.u_grad_rows.u_grad_v.u_ram.we_in,
-                  u_bench.dut.u_grad_rows.u_grad_v.u_ram.addr_in, u_bench.dut.u_grad_rows.u_grad_v.u_ram.wd_in,
-                  u_mut.u_grad_rows.u_grad_v.u_ram.ce_in, u_mut.u_grad_rows.u_grad_v.u_ram.we_in,
-                  u_mut.u_grad_rows.u_grad_v.u_ram.addr_in, u_mut.u_grad_rows.u_grad_v.u_ram.wd_in);
-      compare_ram("u_grad_rows.u_pred_sum",
-                  u_bench.dut.u_grad_rows.u_pred_sum.u_ram.ce_in, u_bench.dut.u_grad_rows.u_pred_sum.u_ram.we_in,
-                  u_bench.dut.u_grad_rows.u_pred_sum.u_ram.addr_in, u_bench.dut.u_grad_rows.u_pred_sum.u_ram.wd_in,
-                  u_mut.u_grad_rows.u_pred_sum.u_ram.ce_in, u_mut.u_grad_rows.u_pred_sum.u_ram.we_in,
-                  u_mut.u_grad_rows.u_pred_sum.u_ram.addr_in, u_mut.u_grad_rows.u_pred_sum.u_ram.wd_in);
+      `COMPARE_RAM(u_row_fetch.u_win_l0)
+      `COMPARE_RAM(u_row_fetch.u_win_l1)
+      `COMPARE_RAM(u_row_fetch.u_orig)
+      `COMPARE_RAM(u_grad_rows.u_grad_h)
+      `COMPARE_RAM(u_grad_rows.u_grad_v)
+      `COMPARE_RAM(u_grad_rows.u_pred_sum)
     end
   end
 
@@ -132,6 +115,8 @@ module survivor_tb;
         differ("csr_rdata", $sformatf("%h", u_bench.ports.csr_rdata), $sformatf("%h", csr_rdata));
     end
   end
+
+`undef COMPARE_RAM
 
   final begin
     if (core_cycles == 0 || cfg_cycles == 0 || ram_accesses == 0)
