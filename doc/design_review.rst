@@ -109,7 +109,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - Three of five mutant survivors change only the clock edges of an idle stage group, which no port shows, and the specification gave no gating rule that a test could hold them to.
    - moderate
    - The specification gives the gating rule of every stage-group gate (Clocks and resets), and the gate bench checks every gate's edges against it each cycle. The sign-off bench may not look inside the design, so the three stay survivors of the sign-off count.
-   - ``tb/gates/run.sh`` in ``make ci`` (fails on scratch mutants of the solver hold, correction lane 5's test enable and the lane gate's busy term); signoff/pending
+   - ``tb/gates/run.sh`` in ``make ci`` (fails on copies with survivors 4, the solver gate held open, 13, correction lane 5's test enable inverted, and 24, the lane gate without its busy term; run record of survivors1); signoff/pending
  * - DR20
    - The SRAM clock pins are balanced to the registers that drive them, and the macro asks for 50 ps of hold at every input, so 3,501 of route5's 8,400 hold buffers after the tree sat at SRAM inputs.
    - moderate
@@ -145,3 +145,8 @@ are entered at the end of the table. The covering test or run is named for each.
    - serious
    - After the tree, a register on a branch moves to the nearest leaf of the same root within 30 um, however near its own median, and no branch is a target (``flow/scripts/clock_leaves.tcl``). A register with no leaf within reach stays and is reported.
    - run route13 (fails ``clocks`` on that pin, before the step); the tree stage on route13's placement with the step: three of the four such registers move and their branches' guides go to M5 and M6, ``u_row_fetch.parity_event`` (34.2 ps at TT in route13) stays and its branch stays on M2 to M5 (run record of route13); run route14, the first full run with the step, on the same placement: the same three registers move, the old failing pin reads 11.0 ps at TT before the ECO round, ``u_row_fetch.parity_event`` 35.5 ps, and sign-off passes ``clocks`` with 48.1 ps at most (run record of route14)
+ * - DR27
+   - The sign-off command's equivalence proof cuts the kit clock gates out and observes their enable and test pins, so it counts survivors 4, 13 and 24 as changing an output: a gate pin, which no port shows. Survivor 4 had been described as the solver gate held one cycle longer; its counterexample shows the gate held open in every cycle out of reset. The set-aside analysis finds differences for 2, 13 and 31 only after a core reset shorter than the specified 8 cycles or with none before use.
+   - moderate
+   - No change to the RTL, the draw or the sign-off bench. Each survivor's counterexample in both of the command's analyses is read and judged against the specification (run record of survivors1). A survivor search runs the bench with a copy of the design carrying one survivor's change beside it, comparing every port and every enabled SRAM access, and signoff/pending states the count as the command's miss, with that search and the gate bench standing in.
+   - ``tests/survivors/run.sh`` in ``make ci`` (no difference for any of the five in 13 runs each; a copy with the even-bank window one row short differs in all 13); ``tb/gates/run.sh`` on the copies of 4, 13 and 24 (fails on each); signoff/pending

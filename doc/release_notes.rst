@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Changes since release 1.2
+-------------------------
+
+No new release: the RTL, the flow and the layout are release 1.2's, and the
+mutant count is still 25 of 30.
+
+* The five mutant survivors were read against the sign-off command's own
+  analyses (run record of survivors1). Its equivalence proof observes the
+  kit clock gates' pins, which is where survivors 4, 13 and 24 differ; its
+  set-aside analysis finds differences for 2, 13 and 31 only after a core
+  reset shorter than the specified 8 cycles or with none before use. No
+  sequence that the interface allows shows any of them at a port.
+* Survivor 4 holds the solver's clock gate open in every cycle out of reset;
+  it had been described as holding the gate one cycle longer.
+* New check, part of ``make ci``: the survivor search
+  (``tests/survivors/run.sh``), which runs the bench with a copy of the
+  design carrying one survivor's change beside it and compares every port
+  and every enabled SRAM access; it finds no difference for any of the five
+  and finds one for its own changed copy in every run.
+* signoff/pending states the mutant count as the command's miss, with the
+  counterexamples and the checks that stand in.
+
 Release 1.2
 -----------
 

@@ -88,3 +88,8 @@ on the final database after its ECO round, in both modes; its sign-off
 failed ``clocks`` on one clock pin slew at TT. route14's figures are
 sign-off's on the final database after its ECO round, in both modes; route14
 is the clean build of release 1.2.
+
+Records that are not runs of the flow: survivors1 reads the sign-off
+command's two analyses of the five mutant survivors, with their
+counterexamples, and the project's survivor search on the same five (run
+record of survivors1).

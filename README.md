@@ -26,7 +26,8 @@ The block is **not signed off**. Release 1.2 is commit d490e1c (tag
 clean checkout of that commit with `make release` beside it (run record of
 route14). The sign-off command's verdict is SIGNOFF OPEN (26 checks pass),
 and the one open check is the mutant count (25 of 30 caught against 26),
-which stands in signoff/pending with the reasons of its five survivors. The
+which stands in signoff/pending with the reasons of its five survivors
+(run record of survivors1). The
 release bars fail on that check alone. Every project check passes: clock
 tree at every corner, final layout, abstract, interface, four-state and scan
 shift. Releases 1.1 (commit 8ea7254, tag `v1.1`, runs route10 and route11)
@@ -39,7 +40,7 @@ described in the release notes with what changed since.
 | hold | 8 ps uncertainty at FF | +8.7 ps worst slack at FF, both modes |
 | throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 (bench `test=workload`) |
 | outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.74% at placement |
-| cells | about 48,000 placed | 48,375 synthesized; 59,781 at the end (cell area 9,048 um2) |
+| cells | about 48,000 placed | 48,375 synthesized; 50,579 at placement, taps aside (cell area 8,053 um2, `scripts/cell_mix.tcl` on route14's placed database); 59,781 at the end (cell area 9,048 um2) |
 | SLVT share | at most 35% | 10.9% (6,532 of 59,781 cells) |
 | bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um |
 | insertion delay, skew | 350 ps, 80 ps at every corner; aim 75 ps of skew at SS | 331.7 ps and 68.2 ps at SS, 263.0 and 54.8 ps at TT, 233.1 and 52.9 ps at FF (aim met) |
@@ -56,13 +57,21 @@ signoff/pending lists every miss that stands, with its figure.
 ## Open items
 
 - Mutants: 25 of 30 caught against 26, the same five survivors since
-  release 1.0. None changes an output under the interface's rules. Three of
-  them change only the clock edges of idle stage groups, and the gate bench
-  (`tb/gates/run.sh`) catches those against the specification's gating
-  rule, but the sign-off bench may not look inside the design, so they stay
-  survivors of the command's count. The command's proofs keep their CPU
-  limits at patience 40 as at 4 (signoff/pending). `signoff run --release`
-  fails on this check alone.
+  release 1.0 (run record of survivors1). The command's equivalence proof
+  cuts the kit clock gates out and observes their enable and test pins, so
+  it counts 4 (solver gate held open), 24 (lane gate opening one cycle
+  late) and 13 (correction lane 5's test enable inverted) as changing an
+  output: their gate pins, in frames 4 and 52 and at once. Its set-aside
+  analysis, which follows the gated clocks, stops at its CPU limit on 4 and
+  24; without the limit it finds differences for 2, 13 and 31, each only
+  after a core reset shorter than the specified 8 cycles or with none
+  before use, inside a reset, with cut SRAMs or adders giving free values.
+  No sequence that the interface allows shows any of the five at a port:
+  the survivor search (`tests/survivors/run.sh`) finds no difference at any
+  port or enabled SRAM pin in 13 bench runs each, and the gate bench catches
+  4, 13 and 24 at their gates. The sign-off bench may not look inside the
+  design, so the count stays, signoff/pending gives it as the command's
+  miss, and `signoff run --release` fails on this check alone.
 - Clock pin slew: route13's sign-off failed `clocks` on a register that
   the tree builder had hung on a clock branch (75.4 ps at TT against 60
   ps). The tree stage now moves such registers to a leaf, and route14
@@ -125,7 +134,7 @@ installs pytest and fails if any other tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: model tests, unit benches and the gate bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of `.ci/run`: model tests, unit benches, the gate bench and the survivor search, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make place`, `make finish` | the flow under build/flow/, to placement or to the final database and GDS |
 | `make eco` | the ECO round on the routed database (specification, ECO round); its `eco` variant is the final database |
 | `make views` | the hand-off views in build/views/ (integration notes, Views) |
@@ -133,6 +142,7 @@ installs pytest and fails if any other tool is missing.
 | `make abstract` | the abstract LEF against the final database, and the port lists of the views (integration notes, Views) |
 | `make signoff` | the flow to GDS, the ECO round, the views and their interface check, the full `signoff` run, its timing checks on the hand-off SDCs, the project's own checks (the abstract check among them) and the layout picture; it fails if any of them fails |
 | `make release` | `signoff run --release` on the result of `make signoff` |
+| `make survivors` | the survivor search alone (run record of survivors1) |
 
 The project's own checks, each seen to fail once on a bad input:
 
@@ -145,5 +155,6 @@ The project's own checks, each seen to fail once on a bad input:
 | `scripts/check_abstract.tcl` | the abstract LEF's size, pin shapes and obstructions against the final database; the same port names and directions in the LEF, netlist and models | a pin moved by one track, a deleted pin, a layer without obstruction, a wrong size, a model with a renamed pin; and route7's models, whose supplies were plain inputs |
 | `scripts/check_interface.sh` | each hand-off timing model within 41 ps of flat timing at every port, both modes at SS, TT and FF | models of an older layout, a missing or truncated model, a session time-out, a port slack without a path |
 | `tb/fourstate/run.sh` | no control output unknown after reset, four-state, on a netlist | `--mutate reset` and `--mutate gate`; and the synthesized netlist before the power-up fix |
-| `tb/gates/run.sh` | every stage-group clock gate's edges against the specification's gating rule, each cycle of five bench runs on the RTL | scratch copies of the RTL with the solver hold one cycle longer, correction lane 5's test enable inverted, and the lane gate without its busy term |
+| `tb/gates/run.sh` | every stage-group clock gate's edges against the specification's gating rule, each cycle of five bench runs on the RTL | copies of the RTL with mutant survivors 4 (solver gate held open), 13 (correction lane 5's test enable inverted) and 24 (lane gate without its busy term), written by `tests/survivors/make_copy.py --plain` |
+| `tests/survivors/run.sh` | no difference at any port or enabled SRAM pin between the design and a copy with one mutant survivor's change, 13 bench runs each | its own copy with the even-bank window one row short, in every run |
 | `scripts/check_scan_shift.sh` | a pattern flushed through every chain | a scratch copy of route3's final database with one flop of chain 3 bypassed (`SCAN FAIL`, 808 of 1,614 bits wrong) |
