@@ -116,7 +116,7 @@ integration figures in the integration notes (doc/integration.rst).
 | rtl/ | SystemVerilog, one module per file; `bdof_pkg` holds widths and latencies |
 | tb/ | the self-checking top-level testbench; tb/unit/ the unit benches; tb/scan/ the scan shift bench; tb/fourstate/ the four-state Icarus run; tb/gates/ the clock gate bench |
 | model/ | the Python reference model |
-| tests/ | model tests; tests/cases/ the vectors that the model writes |
+| tests/ | model tests; tests/cases/ the vectors that the model writes; tests/survivors/ the survivor search (the mutant survivors against the design) |
 | flow/ | OpenROAD-flow-scripts configuration, constraints by mode and Tcl hooks |
 | scripts/ | the ECO round, the views, the project's own checks, the picture scripts, the sign-off excerpt of a run record and the integration notes' tables |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
