@@ -131,6 +131,13 @@ The project's own checks
   237,315 SRAM accesses. A copy whose even-bank window ends one row early
   differs in all 13 runs (first at ``cost_data``), which shows that the
   search sees a change. The six copies run side by side in 1 min 49 s.
+  Both copies start with every register at 0 (the bench's random start is
+  not used, since it would differ between the copies). A longer search,
+  ``SURVIVORS_SEEDS=30 tests/survivors/run.sh`` (30 more seeds of each of
+  the random, backpressure and reset runs, 2 min 29 s): no difference for
+  any of the five in 103 runs each, over 859,150 ``clk`` cycles, 170,866
+  ``cfg_clk`` cycles and 1,705,352 SRAM accesses; the changed window differs
+  in all 103.
 * Gate bench (``tb/gates/run.sh --rtl``) on the same copies written with
   their own module names (``make_copy.py --plain``): fails on 4 (solver
   gate, an edge where the rule gives none, 13 ns), 13 (correction lane 5,

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Survivor search: run.sh [--work DIR] [CHANGE ...]
+# Survivor search: [SURVIVORS_SEEDS=N] run.sh [--work DIR] [CHANGE ...]
 #
 # For each change (default: the five mutant survivors 2 4 13 24 31, then
 # 'bad'), build the top-level testbench with a changed copy of the design
@@ -71,6 +71,13 @@ runs=(
   "+test=workload +seed=7"
   "+test=vectors"
 )
+# SURVIVORS_SEEDS=N adds N more seeds of each of the random, backpressure
+# and reset runs (seeds 100 on), for a longer search than make ci's
+extra=${SURVIVORS_SEEDS:-0}
+[[ "$extra" =~ ^[0-9]+$ ]] || fail "SURVIVORS_SEEDS must be a count, not '$extra'"
+for ((seed = 100; seed < 100 + extra; seed++)); do
+  runs+=("+test=random +seed=$seed" "+test=backpressure +seed=$seed" "+test=resets +seed=$seed")
+done
 
 rm -rf "$work"
 mkdir -p "$work"
