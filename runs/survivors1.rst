@@ -150,8 +150,9 @@ The project's own checks
   start of zeros and every input free, any reset length and ``scan_en``
   included. ``bmc3`` for 600 s each found no difference in 41 frames for
   13 and in 25 frames for 4 and 24. ``pdr`` on the miters of 4 and 24,
-  after ABC's register correspondence, gave no verdict in 30 minutes each
-  (stopped there), so these are bounds, not proofs.
+  after ABC's register correspondence, gave no verdict in 30 minutes each,
+  nor did interpolation (``int``) in 40 minutes each (stopped there), so
+  these are bounds, not proofs.
 
 What stays open
 ---------------
