@@ -100,6 +100,9 @@ global_connect
 # Slew on the extracted parasitics, one buffer for each net over the limit
 source [file join [file dirname [info script]] eco_slew.tcl]
 
+# Port registers clocked early get clock buffers ahead of their clock pin
+source [file join [file dirname [info script]] eco_port_skew.tcl]
+
 # Repair
 # Slews here are the extracted ones, so the margin is small
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -142,9 +145,12 @@ puts "eco: [llength $moved] new or resized instances"
 # route from the kept guides is the flow's known remedy. No new cell of a
 # trial repair on that database lay within 11 um of the pin, so the stop did
 # not come from a neighbour taking its access. Clock nets keep
-# their wires, so the tree's extracted figures stay those of the routed run.
+# their wires, so the tree's extracted figures stay those of the routed run,
+# except a clock net whose pins changed (the port register step's), which is
+# routed again too.
 set changed 0
 set rerouted 0
+set rerouted_clock 0
 foreach net [$block getNets] {
   set name [$net getName]
   if { [$net isSpecial] } {
@@ -154,6 +160,13 @@ foreach net [$block getNets] {
     incr changed
   }
   if { [$net getSigType] == "CLOCK" } {
+    if { ![info exists net_before($name)] || $net_before($name) != [net_signature $net] } {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr rerouted_clock
+      }
+    }
     continue
   }
   set wire [$net getWire]
@@ -162,7 +175,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: $changed nets changed, $rerouted signal nets to route again from their guides"
+puts "eco: $changed nets changed, $rerouted signal nets and $rerouted_clock changed clock nets to route again from their guides"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing, antennas and fill as in the flow
