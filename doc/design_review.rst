@@ -44,7 +44,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - One feed point a bump reads about 3.4% of static drop at 2 W/mm2.
    - serious
    - Each bump is a 16 um pad with several feed points on the straps under it; M7 carries straps.
-   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8, route9, route10 and route14: 1.9%, 13.3 mV)
+   - signoff ``ir`` with the bump sources of signoff/bdof_satd.bumps.toml (runs route7, route8, route9, route10, route14 and route16: 1.9%, 13.3 mV)
  * - DR7
    - A hand-built trunk leaves gated branches unbalanced (84 ps on ASAP7).
    - serious
@@ -74,7 +74,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - No locked goal on insertion delay and skew.
    - not adopted
    - The command's figures leave out SRAM clock pins, so the project's own script measures them.
-   - ``scripts/check_clock_tree.sh``, which counts the six SRAM clock pins (275.7 to 288.2 ps at SS on run route7, 282.2 to 298.3 ps on run route14)
+   - ``scripts/check_clock_tree.sh``, which counts the six SRAM clock pins (275.7 to 288.2 ps at SS on run route7, 282.2 to 298.3 ps on run route14, 287.5 to 317.6 ps on run route16)
  * - DR13
    - Candidates fully accepted but held back by a stopped cost stream are scored with a mode written after they were accepted.
    - serious
@@ -99,12 +99,12 @@ are entered at the end of the table. The covering test or run is named for each.
    - Register arrays that Yosys infers as memories are widened and reach the netlist as wide words, and the always-zero cost bits 23:22 are removed, so the sign-off comparison of RTL and netlist pairs the wrong registers and finds ``cost_data[22:23]`` without a partner (route5: 308 registers differ, 144 unmatched).
    - serious
    - Synthesis maps every array to one flip-flop word per element before Yosys's own script runs, and keeps the twelve zero cost flops.
-   - sign-off ``rtl`` on a placed trial, on the routed database of run route6 and on the final databases of runs route7 and route14 (every item passes)
+   - sign-off ``rtl`` on a placed trial, on the routed database of run route6 and on the final databases of runs route7, route14 and route16 (every item passes)
  * - DR18
    - The last flop of a scan chain also feeds logic, so the ``scan_out`` port shares that net with no buffer of its own (route5: ``scan_out[7]``; a second ECO round made a loop at ``scan_out[3]``).
    - serious
    - Stitching ends every chain on a buffer of its own at the port, from placement on.
-   - sign-off ``electrical`` and ``structure`` on the final databases of runs route7 and route14 (13 of 13 and 6 of 6 items pass in each); neither ECO round found a scan output to buffer
+   - sign-off ``electrical`` and ``structure`` on the final databases of runs route7, route14 and route16 (13 of 13 and 6 of 6 items pass in each); neither ECO round found a scan output to buffer
  * - DR19
    - Three of five mutant survivors change only the clock edges of an idle stage group, which no port shows, and the specification gave no gating rule that a test could hold them to.
    - moderate
@@ -114,7 +114,7 @@ are entered at the end of the table. The covering test or run is named for each.
    - The SRAM clock pins are balanced to the registers that drive them, and the macro asks for 50 ps of hold at every input, so 3,501 of route5's 8,400 hold buffers after the tree sat at SRAM inputs.
    - moderate
    - The last buffers of each SRAM's delay chain are removed after the tree, never below the earliest register clock pin.
-   - hold buffer count after the tree (route5 8,400, route6 and route7 7,260, route14 6,535); ``scripts/check_clock_tree.sh`` with the SRAM pins included
+   - hold buffer count after the tree (route5 8,400, route6 and route7 7,260, route14 6,535, route16 6,654); ``scripts/check_clock_tree.sh`` with the SRAM pins included
  * - DR21
    - The ECO round's detailed route, left to route only the changed nets and those beside new cells, stopped in its third pass with DRT-1231 at ``u_row_fetch.in_row_q[240]/SE``, an untouched scan enable pin with no new cell within 11 um (route6, three rounds).
    - serious
@@ -124,12 +124,12 @@ are entered at the end of the table. The covering test or run is named for each.
    - Timing models from ``write_timing_model`` with the constraints' 10 fF output load count that load into every clock-to-output arc, on top of the integrator's own (route6: outputs 12 to 31 ps pessimistic on setup and 11 to 24 ps optimistic on hold), and give the raw resets an arc that takes the clock latency off their ``-ignore_clock_latency`` bound (``rst_n`` 266 ps optimistic at SS).
    - serious
    - The models are written with no output load and no port driver, and without arcs from the raw resets, whose bound the integration notes give.
-   - ``scripts/check_interface.sh`` on runs route7 and route14 (5,550 port checks within 41 ps in each; models of an older layout fail it)
+   - ``scripts/check_interface.sh`` on runs route7, route14 and route16 (5,550 port checks within 41 ps in each; models of an older layout fail it)
  * - DR23
    - Hand-off SDCs written at SS alone count every port budget from a register near the SS mean, which sits 8.2 ps off the mean at TT, so the budgets are easier than the specification's there (the command's ``sdc`` check on route6).
    - moderate
    - The SDCs are written from a session with all three corners, and each budget is tightened by its reference pin's largest distance from the mean (0.5 ps on ``clk``).
-   - the command's ``sdc``, ``constrained`` and ``slack`` checks on the hand-off SDCs of runs route7 and route14 (each passes)
+   - the command's ``sdc``, ``constrained`` and ``slack`` checks on the hand-off SDCs of runs route7, route14 and route16 (each passes)
  * - DR24
    - With placement repair kept to buffers of x8 and below, the tree built on the new placement strings ten leaf buffers of the row-fetch distribution gate over about 45 um on one level-2 net (43 ps of wire and 138 ps of slew at the last leaf at SS), and an SRAM clock pin that the tree stage moved earlier by its placement estimate lands 43 to 57 ps lower after extraction: skew 89.1 ps at SS, 81.1 at TT and 80.4 at FF (route8).
    - serious
@@ -150,3 +150,8 @@ are entered at the end of the table. The covering test or run is named for each.
    - moderate
    - No change to the RTL, the draw or the sign-off bench. Each survivor's counterexample in both of the command's analyses is read and judged against the specification (run record of survivors1). A survivor search runs the bench with a copy of the design carrying one survivor's change beside it, comparing every port and every enabled SRAM access, and signoff/pending states the count as the command's miss, with that search and the gate bench standing in.
    - ``tests/survivors/run.sh`` in ``make ci`` (no difference for any of the five in 13 runs each; a copy with the even-bank window one row short differs in all 13); ``tb/gates/run.sh`` on the copies of 4, 13 and 24 (fails on each); signoff/pending
+ * - DR28
+   - A register on a port path that the tree stage leaves on a clock branch, with no leaf of its root within 30 um, sees the branch's early edge: in route16 ``u_row_fetch.in_row_q[671]`` arrived 65.5 ps before the mean at SS and 52.3 ps at TT, against 5% of the period, and its first sign-off failed ``clocks`` on port skew; the project's clock tree check failed on skew too (92.8 ps at SS).
+   - serious
+   - Before its repairs the ECO round gives every port register more than 40 ps before its clock's mean (late arrivals at SS on the extraction) BUFx2 cells in series ahead of its clock pin until it lies within 15 ps of the mean, and routes the clock nets whose pins changed again (``flow/scripts/eco_port_skew.tcl``). The tree stage itself is unchanged.
+   - run route16's first sign-off (fails ``clocks``, before the step); its second ECO round on the same routed database (12 buffers on five registers) and sign-off: ``clocks`` passes with 36.3 ps of port skew at SS, the clock tree check with 63.6 ps of skew at SS (run record of route16)

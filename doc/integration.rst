@@ -6,12 +6,11 @@ with six SRAM macros inside, a core clock of 1.0 GHz and a register port on
 a 200 MHz clock. This note gives what an integrator needs to place it, feed
 it and time it at the encoder-core level. Ports, registers and the behaviour
 at every port are in the interface description, and the floorplan and
-clocking in the specification. Every figure below is from run route14, the
-clean build of release 1.2 (commit d490e1c, run record of route14), unless
-another run is named. The figures of release 1.1 are in the run records of
-route10 and route11, and those of release 1.0 in the run records of route7
-and release1. The register port change made since release 1.2 (release
-notes) is not in these views: its layout has not been signed off.
+clocking in the specification. Every figure below is from run route16, the
+clean build of release 1.3 (commit 9bd3d78, run record of route16), unless
+another run is named. The figures of release 1.2 are in the run record of
+route14, those of release 1.1 in the run records of route10 and route11,
+and those of release 1.0 in the run records of route7 and release1.
 
 Views
 -----
@@ -106,8 +105,8 @@ that feed the static drop is 1.9% (13.3 mV) at the workload's power. A pad
 pitch or size other than this changes the figure, and a drop in the chip's
 own grid adds to it.
 
-Power on the bench's workload at TT is 78.6 mW, of which sign-off puts 32.2
-mW in the six SRAMs and 16.4 mW in the clock tree. The SRAM figure rests on
+Power on the bench's workload at TT is 78.4 mW, of which sign-off puts 32.2
+mW in the six SRAMs and 16.5 mW in the clock tree. The SRAM figure rests on
 the specification's 2.5 mW for each macro and on the macro's typical-only
 Liberty view, so the power figure is an estimate.
 
@@ -122,20 +121,25 @@ registers and SRAM clock pins, without derates:
 =======  ======  ===========  =============  =========  =================
 clock    corner  latest (ps)  earliest (ps)  skew (ps)  mean arrival (ps)
 =======  ======  ===========  =============  =========  =================
-clk      SS      331.7        263.6          68.2       294.8
-clk      TT      263.0        208.3          54.8       231.4
-clk      FF      233.1        180.2          52.9       199.4
-cfg_clk  SS      67.9         62.9           4.9        62.2
-cfg_clk  TT      53.0         47.9           5.1        48.2
-cfg_clk  FF      45.5         40.2           5.4        41.1
+clk      SS      348.9        285.3          63.6       314.3
+clk      TT      280.8        225.1          55.7       247.8
+clk      FF      252.9        195.0          57.9       214.8
+cfg_clk  SS      68.1         64.4           3.7        63.0
+cfg_clk  TT      53.3         49.4           3.9        49.0
+cfg_clk  FF      45.9         41.7           4.2        42.0
 =======  ======  ===========  =============  =========  =================
 
-The six SRAM clock pins fall inside the register spread (282.2 to 298.3 ps at
+The six SRAM clock pins fall inside the register spread (287.5 to 317.6 ps at
 SS). The specification's limits are 350 ps of insertion delay and 80 ps of
 skew on ``clk`` at every corner (``scripts/check_clock_tree.sh``, both
-modes), and its aim is 75 ps of skew at SS, which this tree meets with 6.8
-ps to spare (specification, Clock tree). The sign-off command reads the
-same mean arrivals and 48.1 ps of slew at the clock pins at TT. The
+modes), and its aim is 75 ps of skew at SS, which this tree meets with 11.4
+ps to spare (specification, Clock tree); its insertion delay at SS is 1.1
+ps inside the limit. The sign-off command reads the same mean arrivals,
+36.3 ps of port-register skew at SS against its 50 ps limit, and 23.8 ps
+of slew at the clock pins at TT. Five input registers of the row stream
+(``u_row_fetch.in_row_q[667]`` to ``[669]``, ``[671]`` and ``[672]``)
+reach their arrival through clock buffers that the ECO round put ahead of
+their clock pins (specification, ECO round). The
 tables of this section and of Interface timing are printed by
 ``scripts/integration_tables.py`` from the run's clock tree and interface
 reports.
@@ -208,60 +212,60 @@ from the models should keep that margin at the inputs, or time the block
 flat with its netlist and SPEF. The model also keeps only the late
 clock-to-output delay, which makes an output's hold up to 24 ps optimistic.
 
-The comparison on run route14, worst slack in ps of each port group, and the
+The comparison on run route16, worst slack in ps of each port group, and the
 largest difference (model minus flat):
 
 =====  ======  =============  =====  =========  ==========  =======  =================
 mode   corner  ports          check  flat (ps)  model (ps)  largest  at
 =====  ======  =============  =====  =========  ==========  =======  =================
-func   SS      row stream     setup  210.27     236.37      +26.58   ``row_data[293]``
-func   SS      row stream     hold   48.19      71.03       +27.08   ``row_valid``
-func   SS      cost stream    setup  55.68      84.87       +29.19   ``cost_ready``
-func   SS      cost stream    hold   77.21      101.86      +24.65   ``cost_ready``
-func   SS      register port  setup  2673.69    2679.32     +8.07    ``csr_wdata[26]``
-func   SS      register port  hold   44.30      51.17       +14.04   ``csr_ack``
-func   SS      scan           setup  65.42      70.52       +23.78   ``scan_in[2]``
-func   SS      scan           hold   33.96      51.64       +24.92   ``scan_out[0]``
-func   TT      row stream     setup  323.10     344.54      +21.85   ``row_data[293]``
-func   TT      row stream     hold   35.53      45.17       +17.37   ``row_valid``
-func   TT      cost stream    setup  168.45     193.14      +24.69   ``cost_ready``
-func   TT      cost stream    hold   44.96      60.42       +15.46   ``cost_ready``
-func   TT      register port  setup  2728.38    2732.17     +5.66    ``csr_wdata[26]``
-func   TT      register port  hold   25.33      30.03       +9.22    ``csr_ack``
-func   TT      scan           setup  174.00     175.43      +20.92   ``scan_in[0]``
-func   TT      scan           hold   24.27      29.07       +19.95   ``scan_out[0]``
-func   FF      row stream     setup  380.04     398.23      +18.78   ``row_data[293]``
-func   FF      row stream     hold   14.38      24.87       +14.42   ``row_data[682]``
-func   FF      cost stream    setup  229.41     250.76      +21.35   ``cost_ready``
-func   FF      cost stream    hold   21.52      32.95       +11.43   ``cost_ready``
-func   FF      register port  setup  2759.87    2762.71     +4.46    ``csr_req``
-func   FF      register port  hold   11.30      14.78       +7.27    ``csr_ack``
-func   FF      scan           setup  238.23     238.36      +18.96   ``scan_in[0]``
-func   FF      scan           hold   14.38      17.90       +16.69   ``scan_out[0]``
-shift  SS      row stream     setup  5712.90    5735.61     +22.71   ``row_valid``
-shift  SS      row stream     hold   106.04     133.12      +27.08   ``row_valid``
-shift  SS      cost stream    setup  5545.50    5574.69     +29.19   ``cost_ready``
-shift  SS      cost stream    hold   92.61      111.51      +24.65   ``cost_ready``
-shift  SS      register port  setup  5673.69    5679.32     +8.07    ``csr_wdata[26]``
-shift  SS      register port  hold   44.30      51.17       +14.04   ``csr_ack``
-shift  SS      scan           setup  5647.23    5655.31     +8.08    ``scan_out[2]``
-shift  SS      scan           hold   44.61      51.64       +12.41   ``scan_out[2]``
-shift  TT      row stream     setup  5794.85    5814.58     +19.73   ``row_valid``
-shift  TT      row stream     hold   55.42      72.79       +17.37   ``row_valid``
-shift  TT      cost stream    setup  5659.57    5684.26     +24.69   ``cost_ready``
-shift  TT      cost stream    hold   54.52      69.99       +15.47   ``cost_ready``
-shift  TT      register port  setup  5728.38    5732.17     +5.66    ``csr_wdata[26]``
-shift  TT      register port  hold   25.33      30.03       +9.22    ``csr_ack``
-shift  TT      scan           setup  5736.96    5739.68     +5.62    ``scan_in[7]``
-shift  TT      scan           hold   24.27      29.07       +11.73   ``scan_out[2]``
-shift  FF      row stream     setup  5840.43    5857.69     +17.26   ``row_valid``
-shift  FF      row stream     hold   25.08      38.18       +13.10   ``row_valid``
-shift  FF      cost stream    setup  5722.43    5743.79     +21.36   ``cost_ready``
-shift  FF      cost stream    hold   30.49      41.92       +11.43   ``cost_ready``
-shift  FF      register port  setup  5759.87    5762.71     +4.46    ``csr_req``
-shift  FF      register port  hold   11.30      14.78       +7.27    ``csr_ack``
-shift  FF      scan           setup  5774.75    5776.98     +4.65    ``scan_in[7]``
-shift  FF      scan           hold   14.38      17.90       +10.48   ``scan_out[2]``
+func   SS      row stream     setup  170.33     203.71      +34.10   ``row_data[408]``
+func   SS      row stream     hold   5.48       18.56       +21.94   ``row_data[640]``
+func   SS      cost stream    setup  94.79      125.95      +31.16   ``cost_ready``
+func   SS      cost stream    hold   65.73      86.13       +20.40   ``cost_ready``
+func   SS      register port  setup  2679.27    2684.33     +8.07    ``csr_wdata[0]``
+func   SS      register port  hold   45.48      52.25       +11.40   ``csr_ack``
+func   SS      scan           setup  79.58      79.62       +31.42   ``scan_in[0]``
+func   SS      scan           hold   6.75       20.67       +24.89   ``scan_out[3]``
+func   TT      row stream     setup  294.84     321.57      +27.32   ``row_data[408]``
+func   TT      row stream     hold   5.94       14.70       +15.58   ``row_data[640]``
+func   TT      cost stream    setup  203.07     229.48      +26.41   ``cost_ready``
+func   TT      cost stream    hold   38.95      50.72       +15.40   ``cost_valid``
+func   TT      register port  setup  2733.40    2736.61     +5.76    ``csr_addr[1]``
+func   TT      register port  hold   26.25      30.88       +8.37    ``csr_ack``
+func   TT      scan           setup  185.97     183.54      +27.58   ``scan_in[0]``
+func   TT      scan           hold   7.16       16.26       +20.13   ``scan_out[3]``
+func   FF      row stream     setup  360.64     381.52      +22.80   ``row_data[408]``
+func   FF      row stream     hold   4.18       11.86       +12.75   ``row_data[617]``
+func   FF      cost stream    setup  261.66     284.02      +22.36   ``cost_ready``
+func   FF      cost stream    hold   20.27      28.71       +13.62   ``cost_valid``
+func   FF      register port  setup  2765.17    2767.43     +4.54    ``csr_wdata[0]``
+func   FF      register port  hold   12.31      15.72       +6.25    ``csr_ack``
+func   FF      scan           setup  230.65     244.78      +24.37   ``scan_in[0]``
+func   FF      scan           hold   5.75       13.65       +16.83   ``scan_out[3]``
+shift  SS      row stream     setup  5676.80    5685.06     +21.75   ``row_valid``
+shift  SS      row stream     hold   41.11      60.31       +19.20   ``row_valid``
+shift  SS      cost stream    setup  5592.39    5623.54     +31.15   ``cost_ready``
+shift  SS      cost stream    hold   70.96      91.36       +20.40   ``cost_ready``
+shift  SS      register port  setup  5679.27    5684.33     +8.07    ``csr_wdata[0]``
+shift  SS      register port  hold   45.48      52.25       +11.40   ``csr_ack``
+shift  SS      scan           setup  5657.35    5661.29     +7.87    ``scan_in[7]``
+shift  SS      scan           hold   46.72      53.82       +15.96   ``scan_out[2]``
+shift  TT      row stream     setup  5771.08    5776.44     +19.74   ``row_valid``
+shift  TT      row stream     hold   28.01      39.38       +11.37   ``row_valid``
+shift  TT      cost stream    setup  5705.14    5731.55     +26.41   ``cost_ready``
+shift  TT      cost stream    hold   39.18      50.95       +15.40   ``cost_valid``
+shift  TT      register port  setup  5733.40    5736.61     +5.76    ``csr_addr[1]``
+shift  TT      register port  hold   26.25      30.88       +8.37    ``csr_ack``
+shift  TT      scan           setup  5744.87    5743.85     +5.67    ``scan_in[7]``
+shift  TT      scan           hold   25.86      30.71       +14.96   ``scan_out[2]``
+shift  FF      row stream     setup  5821.23    5827.26     +17.62   ``row_valid``
+shift  FF      row stream     hold   15.67      24.30       +8.63    ``row_valid``
+shift  FF      cost stream    setup  5765.93    5788.28     +22.35   ``cost_ready``
+shift  FF      cost stream    hold   18.42      26.86       +13.61   ``cost_valid``
+shift  FF      register port  setup  5765.17    5767.43     +4.54    ``csr_wdata[0]``
+shift  FF      register port  hold   12.31      15.72       +6.25    ``csr_ack``
+shift  FF      scan           setup  5773.83    5776.12     +4.66    ``scan_in[7]``
+shift  FF      scan           hold   16.03      19.57       +13.24   ``scan_out[2]``
 =====  ======  =============  =====  =========  ==========  =======  =================
 
 The raw resets are bounded by ``set_max_delay 1000 -ignore_clock_latency``
@@ -274,12 +278,12 @@ this slack:
 =============  ======  ==========
 port           corner  slack (ps)
 =============  ======  ==========
-``rst_n``      SS      133.0
-``cfg_rst_n``  SS      381.0
-``rst_n``      TT      218.2
-``cfg_rst_n``  TT      412.0
-``rst_n``      FF      259.1
-``cfg_rst_n``  FF      427.7
+``rst_n``      SS      116.0
+``cfg_rst_n``  SS      380.6
+``rst_n``      TT      201.7
+``cfg_rst_n``  TT      411.3
+``rst_n``      FF      244.0
+``cfg_rst_n``  FF      426.9
 =============  ======  ==========
 
 Models of an older layout make the check fail (826 port checks more than 41

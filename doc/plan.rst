@@ -523,8 +523,8 @@ repair. The project's own script measures insertion
 delay (at most 350 ps) and skew (at most 80 ps, SRAM clock pins included) at
 both corners in both modes.
 
-Route5 met both limits with only 5.6 and 3.5 ps to spare at SS, so we read
-its latest sink level by level on the extracted layout. Of its 344 ps, 203
+Route5 met both limits with only 5.6 and 3.5 ps to spare at SS, so its latest
+sink was read level by level on the extracted layout. Of its 344 ps, 203
 ps were cell delay and 141 ps wire. One stage took 81 ps: a branch buffer of
 the input registers' gate in the west drove a leaf buffer 105 um away on the
 east side, across the window pair. The wire from the pin to the root (42 ps)
@@ -534,7 +534,7 @@ kept. Before the tree, the 28 clock gates become ``ICGx2`` in SLVT (the
 wrapper's ``ICGx1`` in LVT took about 29 ps at SS, the SLVT gate 11.6 ps
 less). After the leaves are gathered, every clock buffer more than 60 um from
 its driver moves to the nearest branch of the same root and depth within 60
-um, so that each register keeps its number of stages. We aim the tree at 330
+um, so that each register keeps its number of stages. The tree is aimed at 330
 ps of insertion delay and 75 ps of skew at SS on the extracted layout, which
 leaves 20 ps and 5 ps of the limits for the rest of the flow. The estimate
 after the tree read route5 28 ps high on insertion delay and 10 ps low on
@@ -645,6 +645,11 @@ insertion delay at SS on the extraction before its ECO round (run record
 of route13). Route14, the build of release 1.2, measured 331.7 ps and 68.2 ps at SS
 on its final database, 263.0 and 54.8 ps at TT and 233.1 and 52.9 ps at
 FF, inside the aimed skew at SS by 6.8 ps (run record of route14).
+Route16, the build of release 1.3, on a new placement, measured 348.9 ps
+and 63.6 ps at SS, 280.8 and 55.7 ps at TT and 252.9 and 57.9 ps at FF:
+the skew aim is met, but the insertion delay at SS is 18.9 ps over the
+aim and 1.1 ps inside the limit, with ``g_lane[2].u_lane.psum[11]`` the
+latest sink (run record of route16); that late end was not traced.
 
 The builder also hangs a few registers straight on a branch, a net that
 drives clock buffers: in route13 four registers of the ungated tree sat on
@@ -666,7 +671,7 @@ the same placement, moved the same three; the old failing pin read 11.0 ps
 at TT before the ECO round, ``u_row_fetch.parity_event`` 35.5 ps, and
 sign-off passed ``clocks`` with 48.1 ps at most.
 
-We first took the SRAM clock pins off the macro tree and hung each on the
+The SRAM clock pins were first taken off the macro tree and each hung on the
 nearest leaf of the register tree, as planned. Those leaves lay 43 to 89 um
 from the macros, so the SRAMs became the latest sinks and hold repair ran
 out of buffers. Left on the builder's tree, the SRAM pins fall inside the
@@ -748,6 +753,29 @@ Probes on route9's and route11's routed databases that took up only the
 changed nets' wires met DRT-1231 again at pins that no change touched, with
 the memory of a full route (run records of route10 and route12), so the
 round still routes every signal net.
+
+A register that the tree stage leaves on a branch sees the branch's early
+edge. In route16 ``u_row_fetch.in_row_q[671]`` stayed so, with no leaf of
+its gate within 30 um, and sign-off failed ``clocks`` on port skew: 65.5 ps
+before the mean at SS and 52.3 ps at TT, against 5% of the period. Before
+its repairs the round therefore takes every register on a port path (one
+that an input reaches, or that reaches an output, through logic cells
+alone; clock, reset and scan control ports aside), compares its late clock
+arrival at SS on the extraction with the mean of all the registers of its
+clock, and gives each one more than 40 ps early BUFx2 cells in series
+ahead of its clock pin, one at a time, until it lies within 15 ps of the
+mean (``flow/scripts/eco_port_skew.tcl``). A register more than 40 ps late
+is reported, since a delay cannot help it. The clock nets whose pins
+changed are routed again with the signal nets; every other clock net keeps
+its wires. On route16's routed database the step put 12 buffers on five
+registers (four on ``in_row_q[671]``, two on each of four neighbours 46 to
+47 ps early), and the late arrivals at SS then spanned 299.7 to 365.1 ps
+instead of 268.8 to 365.1 ps. Sign-off then passed ``clocks`` with 36.3
+ps of port skew at SS, and the clock tree read 63.6 ps of skew at SS
+against 92.8 ps before (run record of route16). The step moves the
+register's arrival, not its place in the tree: a hold path into it loses
+what the clock gains, and route16's worst hold endpoint, +4.2 ps at FF,
+is ``in_row_q[671]``'s input.
 
 Verification
 ------------

@@ -1,11 +1,19 @@
 Release notes
 =============
 
-Changes since release 1.2
--------------------------
+Release 1.3
+-----------
 
-No new release. The register port RTL changed; the layout and the views are
-still release 1.2's, and the mutant count is still 25 of 30.
+Release 1.3 of ``bdof_satd`` (commit 9bd3d78, tag ``v1.3``) is the fourth
+hand-off of the block to the encoder-core integrator. The register port's
+RTL changed; the rest of the RTL, the reference model and the flow up to
+routing are release 1.2's. The block is not signed off: sign-off gives
+SIGNOFF OPEN on the release build, with the mutant count as its only open
+check, and the release bars fail on that check alone, as they did for
+releases 1.0 to 1.2. Every project check passes on the release build.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Register port: the core carries out no access during its reset, and the
   acknowledge level of an access carried out before the reset acted stays
@@ -24,10 +32,12 @@ still release 1.2's, and the mutant count is still 25 of 30.
   the write's read data, a 6-cycle bound on ``csr_ack``, ``SCRATCH`` under a
   core reset and transfers before a core reset acts.
 * ECO round: setup repair by resizing and threshold swaps alone (run record
-  of route15, where a buffering move stopped the round).
-* The layout of this RTL (run route15) stopped in the ECO round and has not
-  been signed off.
-
+  of route15, where a buffering move stopped the round), and a step that
+  puts clock buffers ahead of a port register's clock pin when it arrives
+  more than 40 ps before its clock's mean (run record of route16, whose
+  first sign-off failed ``clocks`` on one such register, 65.5 ps early at
+  SS against the 50 ps limit). The clock nets that the step changes are
+  routed again.
 * The five mutant survivors were read against the sign-off command's own
   analyses (run record of survivors1). Its equivalence proof observes the
   kit clock gates' pins, which is where survivors 4, 13 and 24 differ; its
@@ -43,6 +53,84 @@ still release 1.2's, and the mutant count is still 25 of 30.
   and finds one for its own changed copy in every run.
 * signoff/pending states the mutant count as the command's miss, with the
   counterexamples and the checks that stand in.
+
+What was run
+~~~~~~~~~~~~
+
+Run route16 built the release at the Makefile's 12 threads (run record of
+route16). A clean checkout of commit edebf46 ran ``make signoff
+SIGNOFF_ARGS=--record`` from synthesis on; its sign-off failed ``clocks``.
+The checkout was then brought to commit 9bd3d78, which changes only the
+ECO round's scripts and the records, the round's result was deleted, and
+``make signoff SIGNOFF_ARGS=--record`` ran the sign-off extraction, the
+ECO round, the views, the interface comparison, the abstract check, the
+full ``signoff`` run with its timing checks on the hand-off SDCs, and the
+project's own checks from the same routed database. ``make release`` ran
+``signoff run --release`` after that record, and found every recorded
+figure within its tolerance. Run route15,
+a clean build of the register port change before the ECO round's changes,
+stopped in its ECO round (run record of route15).
+
+=====================================  ==========================================================
+item                                   result on route16
+=====================================  ==========================================================
+``signoff run`` (``make signoff``)     SIGNOFF OPEN: 26 checks pass, ``mutants`` open (25 of 30)
+``signoff run --release``              SIGNOFF FAIL: 27 checks pass, ``mutants`` fails
+setup, hold                            +31.5 ps at SS, +4.2 ps at FF (func; +4.3 ps in shift)
+clock tree                             348.9 ps and 63.6 ps at SS, limits 350 and 80 ps,
+                                       aim 75 ps of skew met; port-register skew 36.3 ps at
+                                       SS (limit 50); clock pin slew 23.8 ps at TT
+power, IR drop                         78.4 mW on the workload (estimate), 1.9% static drop
+hand-off SDCs                          the command's ``sdc``, ``constrained`` and ``slack`` pass
+interface timing                       5,550 port checks within 41 ps, SS, TT and FF
+abstract                               4 of 4: outline, pins, obstructions, port lists
+four-state, scan shift                 pass on both netlists; 8 chains flushed
+final layout check                     6 of 6: utilization at placement 54.63% (54 +- 1)
+=====================================  ==========================================================
+
+Known problems
+~~~~~~~~~~~~~~
+
+* The mutant count is 25 of 30 against 26, with the same five survivors as
+  releases 1.0 to 1.2. Each changes no output under the interface's rules
+  (signoff/pending gives each one's reason).
+* Hold at FF is +4.2 ps (+2.2 ps on the hand-off SDCs), against +8.7 ps in
+  release 1.2, at ``u_row_fetch.in_row_q[671]``, which the ECO round
+  delayed by four buffers; its hold repair timed the new clock nets
+  without parasitics.
+* The insertion delay at SS is 348.9 ps, 1.1 ps inside the limit and 18.9
+  ps over the aim of 330 ps.
+* The tree stage leaves a register on a clock branch when no leaf of its
+  root lies within 30 um; only the ECO round's delay step brings such a
+  port register's arrival to the mean.
+* Hold repair puts in 6,654 buffers after the tree, 878 at global route and
+  363 in the ECO round, most of them at SRAM inputs and input ports.
+* The ECO round routes every signal net again (46 minutes in route16).
+* The timing models are nominal on their setup and hold arcs, so they can
+  be up to 41 ps off flat timing at a port (integration notes, Interface
+  timing).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No LVS deck exists for the kit. Sign-off traced the GDS's metal and vias
+  to the cells' pins and extracted no device.
+* The DRC deck ran on 73 of the die's 364 windows, as sign-off draws them.
+* Timing through the SRAMs, their power and the IR drop rest on the
+  macro's typical-only view and stated power, and are estimates.
+* In scan shift, OpenSTA reaches no register behind a clock gate, so most
+  scan ports are untimed there in flat timing and in the models; the scan
+  shift simulation of the final database stands in for them.
+* The flow's own ``make lvs`` was not run.
+
+Builds between releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run route15, a clean build of commit 64455d5 (the register port change),
+routed with no marker and stopped in its ECO round, first on RSZ-0074 in a
+buffering move of its setup repair and then, with setup repair by resizing
+alone, at the end of its session in the round's detailed routing. It has
+no final database (run record of route15).
 
 Release 1.2
 -----------

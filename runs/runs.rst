@@ -53,6 +53,9 @@ route14   GDS, ECO,   +32.8      0         +8.7        0                0       
           tag v1.2
 route15   ECO round   -14.0      not read  -3.1        not read         0           not read    not read      route15
           (stopped)
+route16   GDS, ECO,   +31.5      0         +4.2        0                0           59,873      9,041         route16
+          sign-off,
+          tag v1.3
 ========  ==========  =========  ========  ==========  ===============  ==========  ==========  ============  ================
 
 Cells are placed standard cells without taps. Hold is before any hold repair
@@ -89,7 +92,12 @@ the flow's final report of that database. route13's figures are sign-off's
 on the final database after its ECO round, in both modes; its sign-off
 failed ``clocks`` on one clock pin slew at TT. route14's figures are
 sign-off's on the final database after its ECO round, in both modes; route14
-is the clean build of release 1.2.
+is the clean build of release 1.2. route15 stopped in its ECO round: its
+slack is the round's own timing on the sign-off extraction before its
+repairs. route16's figures are sign-off's on the final database of its
+second ECO round, in both modes; its first round's sign-off failed
+``clocks`` on port skew (setup +25.7 ps, hold +2.7 ps there), and route16
+is the build of release 1.3.
 
 Records that are not runs of the flow: survivors1 reads the sign-off
 command's two analyses of the five mutant survivors, with their

@@ -12,52 +12,53 @@ The result equals a decoder's reconstruction wherever no prediction sample of
 the candidate was saturated to the 14-bit range; the specification
 (section Input samples) gives the limit.
 
-![final layout](runs/route14_layout.png)
+![final layout](runs/route16_layout.png)
 
-Final layout of release 1.2 (run route14), cells
+Final layout of release 1.3 (run route16), cells
 coloured by unit: the window macros at the north centre, the gradient-row
 and original macros in columns on the west and east edges, and the lanes
 between them.
 
 ## Status
 
-The block is **not signed off**. Release 1.2 is commit d490e1c (tag
-`v1.2`), and its figures come from run route14, one `make signoff` from a
-clean checkout of that commit with `make release` beside it (run record of
-route14). The sign-off command's verdict is SIGNOFF OPEN (26 checks pass),
-and the one open check is the mutant count (25 of 30 caught against 26),
-which stands in signoff/pending with the reasons of its five survivors
-(run record of survivors1). The
-release bars fail on that check alone. Every project check passes: clock
-tree at every corner, final layout, abstract, interface, four-state and scan
-shift.
+The block is **not signed off**. Release 1.3 is commit 9bd3d78 (tag
+`v1.3`), and its figures come from run route16: a clean checkout built
+through routing, whose ECO round and sign-off ran again from the routed
+database once the round could delay port registers clocked early (run
+record of route16). The sign-off command's verdict is SIGNOFF OPEN (26
+checks pass), and the one open check is the mutant count (25 of 30 caught
+against 26), which stands in signoff/pending with the reasons of its five
+survivors (run record of survivors1). The
+release bars fail on that check alone. Every project check
+passes: clock tree at every corner, final layout, abstract, interface,
+four-state and scan shift.
 
-Main has changed the register port since release 1.2: the core carries out
-no register access during its reset, and an access carried out just before
+Release 1.3 carries the register port change: the core carries out no
+register access during its reset, and an access carried out just before
 the reset keeps its acknowledge level through it, so a read acknowledged
 before the core has left reset returns the value from before the reset
 (release 1.2 returned the reset state in 188 of 295 such reads of the bench
-run `test=access_resets`). This RTL has not been laid out through sign-off:
-run route15 routed it with no router marker and stopped in the ECO round
-(run record of route15), and the figures below are release 1.2's. Releases 1.1 (commit 8ea7254, tag `v1.1`, runs route10 and route11)
-and 1.0 (commit a2c9b0b, tag `v1.0`, runs route7 and release1) are
-described in the release notes with what changed since.
+run `test=access_resets`). Releases 1.2 (commit d490e1c, tag `v1.2`, run
+route14), 1.1 (commit 8ea7254, tag `v1.1`, runs route10 and route11) and
+1.0 (commit a2c9b0b, tag `v1.0`, runs route7 and release1) are described
+in the release notes with what changed since.
 
-| target | specification | measured on route14 |
+| target | specification | measured on route16 |
 |---|---|---|
-| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +32.8 ps worst slack, extracted (`u_corr.row_close` to `u_corr.sgydi[16]`) |
-| hold | 8 ps uncertainty at FF | +8.7 ps worst slack at FF, both modes |
+| core clock at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +31.5 ps worst slack, extracted (`u_corr.out_column[0]` to `u_corr.sgydi[16]`) |
+| hold | 8 ps uncertainty at FF | +4.2 ps worst slack at FF in func, +4.3 ps in shift (`row_data[671]` to `u_row_fetch.in_row_q[671]`) |
 | throughput | candidate cycles x lanes at most 288 | 36 x 8 = 288 (bench `test=workload`) |
-| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.74% at placement |
-| cells | about 48,000 placed | 48,375 synthesized; 50,579 at placement, taps aside (cell area 8,053 um2, `scripts/cell_mix.tcl` on route14's placed database); 59,781 at the end (cell area 9,048 um2) |
-| SLVT share | at most 35% | 10.9% (6,532 of 59,781 cells) |
+| outline | 2:1, 54% utilization | die 257.04 x 130.68 um (33,590 um2), core 252.72 x 126.36 um, 54.63% at placement |
+| cells | about 48,000 placed | 48,253 synthesized; 50,353 at placement, taps aside (cell area 8,018 um2, `scripts/cell_mix.tcl` on route16's placed database); 59,873 at the end (cell area 9,041 um2) |
+| SLVT share | at most 35% | 9.0% (5,393 of 59,873 cells) |
 | bit-sliced registers | within 1 um of their sites after final repair | 3,339 registers, all at 0.000 um |
-| insertion delay, skew | 350 ps, 80 ps at every corner; aim 75 ps of skew at SS | 331.7 ps and 68.2 ps at SS, 263.0 and 54.8 ps at TT, 233.1 and 52.9 ps at FF (aim met) |
-| clock pin slew at TT | 60 ps | 48.1 ps (`u_row_fetch.in_row_q[293]`) |
+| insertion delay, skew | 350 ps, 80 ps at every corner; aim 75 ps of skew at SS | 348.9 ps and 63.6 ps at SS, 280.8 and 55.7 ps at TT, 252.9 and 57.9 ps at FF (aim met; insertion delay 1.1 ps inside the limit) |
+| port-register skew | 5% of the period at every corner | 36.3 ps at SS, 28.2 ps at TT, 29.6 ps at FF |
+| clock pin slew at TT | 60 ps | 23.8 ps (`u_row_fetch.in_row_q[682]`) |
 | routing, DRC, LVS | clean | no router marker, drc and lvs pass |
-| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass (worst slew 291.5 ps at SS) |
+| electrical | slew at most 320 ps, no port meeting logic without a buffer | pass (worst slew 298.1 ps at SS) |
 | equivalence, RTL comparison, gate simulation | pass | pass |
-| power, IR drop | 3% per rail | 78.6 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop |
+| power, IR drop | 3% per rail | 78.4 mW on the workload (estimate, SRAMs at 2.5 mW each); 1.9% (13.3 mV) static drop |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 25 of 30 (miss), 17 of 20 |
 | hand-off views against sign-off | timing from the views matches sign-off at the ports | 5,550 port checks within 41 ps, both modes at SS, TT and FF |
 
@@ -65,12 +66,19 @@ signoff/pending lists every miss that stands, with its figure.
 
 ## Open items
 
-- Layout of the register port change: route15 stopped in the ECO round
-  with RSZ-0074 in a buffering move of its setup repair, at -14.0 ps of
-  setup before the round; the round now repairs setup by resizing alone,
-  which reached +26.2 ps on its estimate on route15's database and was
-  stopped in its detailed routing. No GDS, views or sign-off of main's RTL exist, and
-  the hand-off views are release 1.2's.
+- Hold margin: +4.2 ps at FF on the final database (+2.2 ps on the
+  hand-off SDCs), on `u_row_fetch.in_row_q[671]`, the register that the
+  ECO round delayed most; the round's hold repair works to 10 ps but timed
+  its new clock nets without parasitics. Flat timing at the top can read a
+  block's hold a few ps worse than the block alone (route14 had +8.7 ps).
+- Insertion delay: 348.9 ps at SS, 1.1 ps inside the 350 ps limit and
+  18.9 ps over the 330 ps aim (route14: 331.7 ps). The late end,
+  `g_lane[2].u_lane.psum[11]`, comes from the tree of route15's and
+  route16's placement and was not traced.
+- Port registers on clock branches: the tree stage leaves a register on a
+  branch when no leaf of its root lies within 30 um (`u_row_fetch.in_row_q[671]`
+  in route16), and only the ECO round's delay step brings its arrival to
+  the mean.
 - Mutants: 25 of 30 caught against 26, the same five survivors since
   release 1.0 (run record of survivors1). The command's equivalence proof
   cuts the kit clock gates out and observes their enable and test pins, so
@@ -89,12 +97,14 @@ signoff/pending lists every miss that stands, with its figure.
   miss, and `signoff run --release` fails on this check alone.
 - Clock pin slew: route13's sign-off failed `clocks` on a register that
   the tree builder had hung on a clock branch (75.4 ps at TT against 60
-  ps). The tree stage now moves such registers to a leaf, and route14
-  passes with 48.1 ps. `u_row_fetch.parity_event`, with no leaf within 30
-  um, keeps its branch, which the global router routes on the signal
-  layers; it reads 35.5 ps at TT (run record of route14).
+  ps). The tree stage now moves such registers to a leaf; route14 passed
+  with 48.1 ps and route16 with 23.8 ps. `u_row_fetch.parity_event`, with
+  no leaf within 30 um, keeps its branch, which the global router routes
+  on the signal layers; it read 35.5 ps at TT in route14 (run record of
+  route14) and was not read apart in route16.
 - Hold buffers: 7,449 after the tree, 1,045 at global route and 106 in the
-  ECO round in release 1.1; 6,535, 901 and 186 in release 1.2 (route14).
+  ECO round in release 1.1; 6,535, 901 and 186 in release 1.2 (route14);
+  6,654, 878 and 363 in release 1.3 (route16).
   Sorted by `scripts/hold_classes.tcl`, the SRAM inputs took 3,251 of
   those after the tree in route9 (route8 2,319), since the SRAM clock pins
   stay above the earliest register, and the input ports 3,118. The tree
@@ -111,7 +121,8 @@ signoff/pending lists every miss that stands, with its figure.
   database before the ECO round from the final ones (integration notes,
   Interface timing).
 - The ECO round routes every signal net again (80 minutes in route7, 75 in
-  route10, 69 in route11, 82 in route12, 77 in route13, 82 in route14),
+  route10, 69 in route11, 82 in route12, 77 in route13, 82 in route14,
+  46 in route16's second round on this machine),
   because its incremental route stopped on a pin without access point in
   route6. Probes of a round that
   routes only the changed nets, on route9's and route11's routed databases,
@@ -120,7 +131,7 @@ signoff/pending lists every miss that stands, with its figure.
 
 ## Release
 
-Releases 1.2, 1.1 and 1.0 are described in the release notes
+Releases 1.3, 1.2, 1.1 and 1.0 are described in the release notes
 (doc/release_notes.rst), and the hand-off views, their checks and the
 integration figures in the integration notes (doc/integration.rst).
 
